@@ -502,7 +502,13 @@ Scan
 ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL with
 ``scan_out`` tied low. The flow swaps every flip-flop for a scan flip-flop
 after the floorplan and stitches eight chains by location after global
-placement.
+placement: the strip is cut into eight slices of equal flip-flop count,
+and each chain walks its slice from its north pin to its south pin in
+bands of 16 rows, taking the nearest free flip-flop and preferring one on
+the same clock net (a link to another clock net counts 3 um more). Links
+inside one clock net need almost no hold buffers once the tree is built;
+links across clock nets, between branches of different insertion delay,
+often do (run 004).
 
 Floorplan
 ---------
@@ -521,27 +527,28 @@ gates and taps included) and macros, and starts at 53%:
 
    * - Quantity
      - Value
-   * - Standard cells with scan (55,948 cells)
-     - 9,178 um2
+   * - Standard cells with scan (57,421 cells)
+     - 9,409 um2
    * - Taps (estimate)
-     - 87 um2
+     - 88 um2
    * - SRAMs (4 x 16.72 x 84.0, 2 x 16.72 x 42.0, 16.72 x 21.6)
      - 7,384 um2
    * - Core at 53%
-     - 31,410 um2
+     - 31,850 um2
    * - Core height, 4:1
-     - 88.6 um, rounded up to 329 rows of 0.27 um (88.83 um)
+     - 89.24 um, rounded up to 331 rows of 0.27 um (89.37 um)
    * - Core width
-     - 354.51 um
+     - 356.94 um
    * - Die, with a 2.16 um margin on each side
-     - 358.83 x 93.15 um
+     - 361.26 x 93.69 um
 
 The history banks are 84 um tall and stand upright against the south core
 edge with a 2 um halo on their north side, so the core needs at least 326
-rows (88.02 um). The 53% rectangle gives 329 rows, which is enough, so the
-starting utilization is met. The figures come from the 12-lane synthesis
-of run 002 and are recomputed by ``scripts/flow_outline.py`` from each new
-netlist. The outline is fixed at RTL freeze.
+rows (88.02 um). The 53% rectangle gives 331 rows, which is enough, so the
+starting utilization is met (52.92%). The figures come from the synthesis
+of the frozen RTL in run 005, computed by ``scripts/flow_outline.py``
+(``make -f flow/flow.mk flow-outline``); the outline is fixed from there
+on (see RTL freeze).
 
 From west to east the strip holds the history group, half of the lanes,
 the line-buffer group and the other half of the lanes. The history group
@@ -550,7 +557,7 @@ channel, a 24.84 um gap for the warp, and banks 2 (MY) and 3 (R0) across a
 second 12.96 um channel. The fakeram pins all lie on one short side of the
 macro, so the mirrored bank of each pair turns its pins into the shared
 channel. Line buffer 0 (MY) and line buffer 1 (R0) face each other across
-a 12.96 um channel against the north edge, starting at x = 215 um,
+a 12.96 um channel against the north edge, starting at x = 216.27 um,
 and the weight SRAM lies under line buffer 1 with its pins in the
 same channel. The weight and window broadcasts therefore start from the
 middle of the lanes. Each macro has a 2 um halo.
@@ -680,3 +687,13 @@ named ``col`` carry ``x + 1`` (0 to 65).
      - all
      - ``stall``, ``egress_empty``
      - the inverted ready register; skid buffer and output register empty
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0bd042c``: the files under ``rtl/`` and the
+file list of ``design.json`` as they stand there. The synthesis of that RTL
+(run 005: 57,421 cells, 13,486 flip-flops) fixes the outline of the
+floorplan section. After the freeze, a change to the RTL needs a reason
+from a report, a review finding or a failing test, named in its commit
+message and, for a review finding, in ``doc/design_review.rst``.

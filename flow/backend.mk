@@ -22,6 +22,7 @@ export POST_CTS_TCL = $(NSR_ROOT)/flow/cts_post.tcl
 
 # Global and detailed routing
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(NSR_ROOT)/flow/route_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NSR_ROOT)/flow/route_post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(NSR_ROOT)/flow/global_connect.tcl
 

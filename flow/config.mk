@@ -50,6 +50,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(NSR_ROOT)/flow/scan_stitch.tcl
 export NSR_SCAN_CHAINS = 8
+# Extra distance in um for a scan link between two clock nets
+export NSR_SCAN_GATE_PENALTY = 3
 export POST_RESIZE_TCL = $(NSR_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(NSR_ROOT)/flow/global_connect.tcl
 

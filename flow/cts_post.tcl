@@ -30,6 +30,11 @@ set report $::env(REPORTS_DIR)/4_cts_figures.txt
 file delete $report
 nsr_report_figures $report "after the tree, before repair"
 
+# Let hold repair use the kit's hold buffers HB1xp67 to HB4xp67, which the
+# platform's *xp* pattern bars. They give more delay for their area than
+# the BUFx2 that run 004 spent 8,776 times.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Repair setup at SS and hold at FF
 repair_timing_helper
 detailed_placement

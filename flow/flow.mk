@@ -17,7 +17,7 @@ FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 	DESIGN_CONFIG=$(NSR_ROOT)/flow/config.mk NSR_ROOT=$(NSR_ROOT) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-outline flow-slices flow-place flow-dp flow-report flow-grid flow-image flow-early flow-check flow-check-bad flow-ci flow-clean
+.PHONY: flow-synth flow-outline flow-slices flow-sources flow-place flow-dp flow-report flow-grid flow-image flow-early flow-check flow-check-bad flow-ci flow-clean
 
 # Synthesis and its figures
 flow-synth:
@@ -37,6 +37,11 @@ flow-slices:
 	cp $(FLOW_REPORTS)/scan_slices.txt $(NSR_ROOT)/flow/scan_slices.txt
 	$(FLOW_PYTHON) $(NSR_ROOT)/scripts/flow_pins.py $(NSR_ROOT)/flow/outline.mk \
 		--slices $(NSR_ROOT)/flow/scan_slices.txt --output $(NSR_ROOT)/flow/pin_order.cfg
+
+# Regenerate the supply sources of the sign-off file from the floorplan's grid
+flow-sources:
+	cd $(NSR_ROOT) && openroad -python -exit -no_init scripts/power_sources.py \
+		$(FLOW_RESULTS)/2_floorplan.odb signoff/londrina_nsr.toml
 
 # Floorplan and global placement
 flow-place:

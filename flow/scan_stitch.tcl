@@ -1,19 +1,29 @@
-# Scan chain stitching by location
+# Scan chain stitching by location and clock gate
 
 # Cut the strip into slices along x at equal flip-flop counts and run
 # chain i through slice i from scan_in[i] to scan_out[i]. Inside a slice
-# the chain snakes through bands of rows from north to south, so it starts
-# near its north pin and ends near its south pin.
+# the chain walks through bands of rows from north to south, so it starts
+# near its north pin and ends near its south pin. Each step goes to the
+# nearest free flip-flop in the current band or the next one, and a step
+# to a flip-flop on another clock net counts NSR_SCAN_GATE_PENALTY um more.
+# In run 004, which snaked by position alone, 5,309 of the 9,720 links
+# between flip-flops on different clock nets needed hold buffers after the
+# tree, against 27 of the 3,758 links inside one clock net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(NSR_SCAN_CHAINS)
 set band [expr {int(4.32 * $dbu)}]
+set penalty [expr {int($::env(NSR_SCAN_GATE_PENALTY) * $dbu)}]
 
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $x $y $inst]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    utl::error FLW 942 "Scan flip-flop [$inst getName] has no clock net."
+  }
+  lappend flops [list $x $y $inst [$clock getName]]
 }
 set count [llength $flops]
 if {$count < $chains} {
@@ -60,6 +70,56 @@ proc clear_driver {net} {
   }
 }
 
+# Order one slice: members are {x y inst clock}. Returns the instances in
+# chain order and the number of links between different clock nets.
+proc order_slice {members band penalty start_x start_y} {
+  set bands [dict create]
+  set index 0
+  foreach member $members {
+    set row_band [expr {-([lindex $member 1] / $band)}]
+    dict lappend bands $row_band $index
+    incr index
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  set cur_x $start_x
+  set cur_y $start_y
+  set cur_clock ""
+  set order {}
+  set across 0
+  set first_band 0
+  while 1 {
+    while {$first_band < [llength $keys] && [llength [dict get $bands [lindex $keys $first_band]]] == 0} {
+      incr first_band
+    }
+    if {$first_band >= [llength $keys]} break
+    set best_distance -1
+    foreach key [lrange $keys $first_band [expr {$first_band + 1}]] {
+      foreach candidate [dict get $bands $key] {
+        lassign [lindex $members $candidate] x y inst clock
+        set distance [expr {abs($x - $cur_x) + abs($y - $cur_y)}]
+        if {$cur_clock ne "" && $clock ne $cur_clock} {
+          incr distance $penalty
+        }
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set best $candidate
+          set best_key $key
+        }
+      }
+    }
+    set list [dict get $bands $best_key]
+    set at [lsearch -exact -integer $list $best]
+    dict set bands $best_key [lreplace $list $at $at]
+    lassign [lindex $members $best] cur_x cur_y inst clock
+    if {$cur_clock ne "" && $clock ne $cur_clock} {
+      incr across
+    }
+    set cur_clock $clock
+    lappend order $inst
+  }
+  return [list $order $across]
+}
+
 set slices {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -68,28 +128,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend slices [expr {[lindex $members 0 0] / double($dbu)}]
   set start $end
 
-  # Order the slice in bands from north to south, alternating direction
-  set ordered {}
-  foreach member $members {
-    lassign $member x y inst
-    set row_band [expr {-($y / $band)}]
-    lappend ordered [list $row_band [expr {$row_band % 2 ? $x : -$x}] $inst]
-  }
-  set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -index 0 $ordered]
-
-  # Enter from scan_in through a buffer at the pin
+  # Walk the slice from the flip-flop nearest its scan_in pin
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-  set first [lindex $ordered 0 2]
+  set ordered [order_slice $members $band $penalty [$pin_box xMin] [$pin_box yMin]]
+  set links_across [lindex $ordered 1]
+  set ordered [lindex $ordered 0]
+
+  # Enter from scan_in through a buffer at the pin
+  set first [lindex $ordered 0]
   set chain_net [odb::dbNet_create $block "scan_chain_${chain}_in"]
   new_buffer "scan_in_buffer_$chain" [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}] [port_net $scan_in] $chain_net
   [$first findITerm SI] connect $chain_net
 
   # Link each QN to the next SI
   set previous $first
-  foreach entry [lrange $ordered 1 end] {
-    set inst [lindex $entry 2]
+  foreach inst [lrange $ordered 1 end] {
     set net [[$previous findITerm QN] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "[$previous getName]_scan"]
@@ -115,7 +169,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
   new_buffer "scan_out_buffer_$chain" [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}] $last_net $out_net
-  utl::info FLW 941 "Chain $chain: [llength $ordered] flip-flops from x [format %.2f [lindex $slices end]] um"
+  utl::info FLW 941 "Chain $chain: [llength $ordered] flip-flops from x [format %.2f [lindex $slices end]] um, $links_across links between clock nets"
 }
 lappend slices [expr {[lindex $flops end 0] / double($dbu)}]
 
