@@ -54,6 +54,22 @@ proc new_buffer {name x y input output} {
   return $inst
 }
 
+# The interface holds scan_out low in operation, so each chain leaves
+# through an AND with scan_en
+proc new_gate {name x y input enable output} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - 1000))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm B] connect $enable
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Remove the tie cell and any buffers that drove an output before
 proc clear_driver {net} {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -120,6 +136,11 @@ proc order_slice {members band penalty start_x start_y} {
   return [list $order $across]
 }
 
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  utl::error FLW 943 "The scan_en port has no net."
+}
+
 set slices {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -153,7 +174,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # Leave to scan_out through a buffer at the pin, in place of its tie
+  # Leave to scan_out through the gate at the pin, in place of its tie
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -168,7 +189,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$previous findITerm QN] connect $last_net
   }
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  new_buffer "scan_out_buffer_$chain" [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}] $last_net $out_net
+  new_gate "scan_out_gate_$chain" [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}] $last_net $scan_en_net $out_net
   utl::info FLW 941 "Chain $chain: [llength $ordered] flip-flops from x [format %.2f [lindex $slices end]] um, $links_across links between clock nets"
 }
 lappend slices [expr {[lindex $flops end 0] / double($dbu)}]

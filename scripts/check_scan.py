@@ -74,7 +74,7 @@ class Netlist:
             master, pins = self.cells[name]
             if pin == "SI":
                 stops.append(("flop", name, inversions))
-            elif pin == "A" and re.match(r"^(BUF|HB|INV)", master) and name not in seen:
+            elif pin == "A" and re.match(r"^(BUF|HB|INV|AND2)", master) and name not in seen:
                 seen.add(name)
                 inverting = 1 if master.startswith("INV") else 0
                 stops += self.following(pins.get("Y", ""), inversions + inverting, seen)

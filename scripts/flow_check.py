@@ -274,7 +274,8 @@ def follow(net, seen):
         master = inst.getMaster().getName()
         if pin == "SI":
             stops.append(("flop", inst))
-        elif re.match(r"^(BUF|INV|HB)", master) and inst.getName() not in seen:
+        elif (re.match(r"^(BUF|INV|HB)", master) or (master.startswith("AND2") and pin == "A")) \
+                and inst.getName() not in seen:
             seen.add(inst.getName())
             for out in inst.getITerms():
                 if out.isOutputSignal() and out.getNet() is not None:
