@@ -18,6 +18,10 @@ export LAYER_PARASITICS_FILE = $(NSR_ROOT)/flow/cts_wire_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
+# Registers on port paths within 20 ps of the mean clock arrival at SS
+export NSR_PORT_CLOCK_PS = 20
+export NSR_PORT_CLOCK_ROUNDS = 3
+export NSR_PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = $(NSR_ROOT)/flow/cts_post.tcl
 
 # Global and detailed routing

@@ -59,5 +59,9 @@ export POST_DETAIL_PLACE_TCL = $(NSR_ROOT)/flow/global_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The project's hooks write their own figures, so leave out the stock
+# metrics reports, which take about half a minute a stage
+export SKIP_REPORT_METRICS = 1
+
 # Clock tree, routing and the final stage
 include $(NSR_ROOT)/flow/backend.mk

@@ -30,6 +30,12 @@ set report $::env(REPORTS_DIR)/4_cts_figures.txt
 file delete $report
 nsr_report_figures $report "after the tree, before repair"
 
+# Registers on port paths to the mean clock arrival
+source $::env(NSR_ROOT)/flow/port_clocks.tcl
+nsr_balance_port_clocks
+estimate_parasitics -placement
+nsr_report_figures $report "after the port registers' clocks, before repair"
+
 # Let hold repair use the kit's hold buffers HB1xp67 to HB4xp67, which the
 # platform's *xp* pattern bars. They give more delay for their area than
 # the BUFx2 that run 004 spent 8,776 times.
