@@ -4,7 +4,7 @@ ifeq ($(filter %/flow/flow.mk,$(abspath $(MAKEFILE_LIST))),)
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-.PHONY: route-cts route-grt route-detail route-final route-image route-build signoff
+.PHONY: route-cts route-grt route-detail route-eco route-final route-image route-build signoff
 
 # Each stage runs again from its input database, whatever changed upstream.
 
@@ -20,6 +20,11 @@ route-grt:
 route-detail:
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Routed ECO: port buffers and timing repair at extracted parasitics, on
+# 5_route.odb in place, and nothing where nothing is needed
+route-eco:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # Final report, netlist and GDS
 route-final:
 	$(FLOW_ORFS) do-finish do-gds
@@ -32,7 +37,9 @@ route-image:
 # Everything from synthesis to GDS, by the flow's own dependencies
 route-build:
 	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/flow.mk flow-synth
-	$(FLOW_ORFS) finish
+	$(FLOW_ORFS) route
+	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/backend_flow.mk route-eco FLOW_WORK=$(FLOW_WORK)
+	$(FLOW_ORFS) do-finish do-gds
 
 # Sign-off from a clean build: the flow to GDS in its own folder, then
 # every check of the command in both modes and at every corner, then the

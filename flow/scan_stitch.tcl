@@ -55,7 +55,8 @@ proc new_buffer {name x y input output} {
 }
 
 # The interface holds scan_out low in operation, so each chain leaves
-# through an AND with scan_en
+# through an AND with scan_en, and then through a buffer at the port like
+# every other output
 proc new_gate {name x y input enable output} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {max([$core xMin], min($x, [$core xMax] - 1000))}]
@@ -174,7 +175,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # Leave to scan_out through the gate at the pin, in place of its tie
+  # Leave to scan_out through the gate and a buffer at the pin, in place of
+  # its tie and the port buffer that the flow put there before
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -189,7 +191,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$previous findITerm QN] connect $last_net
   }
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  new_gate "scan_out_gate_$chain" [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}] $last_net $scan_en_net $out_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  new_gate "scan_out_gate_$chain" [$pin_box xMin] [expr {[$pin_box yMax] + 3 * $dbu}] $last_net $scan_en_net $gate_net
+  new_buffer "scan_out_buffer_$chain" [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}] $gate_net $out_net
   utl::info FLW 941 "Chain $chain: [llength $ordered] flip-flops from x [format %.2f [lindex $slices end]] um, $links_across links between clock nets"
 }
 lappend slices [expr {[lindex $flops end 0] / double($dbu)}]

@@ -1,0 +1,155 @@
+# Routed ECO on the detailed route with its fill
+
+# Reads 5_route.odb and writes it back, changed only where needed:
+# - each scan_out port that a gate drives directly gets a buffer at its pin,
+#   like every other output;
+# - setup and hold are repaired at both corners on extracted parasitics,
+#   if either misses.
+# Then the changed cells are legalized, the changed nets routed again and
+# the fill put back. A database that needs nothing is written unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(NSR_ROOT)/flow/route_figures.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/5_eco_figures.txt
+file delete $report
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# Worst setup and hold slack in ps at each corner
+proc corner_slacks {} {
+  set found {}
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      set worst 1e9
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      dict set found "$scene [expr {$side eq "max" ? "setup" : "hold"}]" $worst
+    }
+  }
+  return $found
+}
+
+extract
+nsr_report_figures $report "routed, extracted, before the ECO"
+set missed 0
+dict for {name slack} [corner_slacks] {
+  utl::info FLW 970 [format "%s worst slack %.1f ps before the ECO" $name $slack]
+  if {$slack < 0} {
+    set missed 1
+  }
+}
+
+# Ports that need a buffer
+set unbuffered {}
+for {set chain 0} {$chain < $::env(NSR_SCAN_CHAINS)} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 971 "scan_out\[$chain\] has no driver."
+  }
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend unbuffered [list $chain $net $driver]
+  }
+}
+
+if {![llength $unbuffered] && !$missed} {
+  utl::info FLW 972 "Nothing to change; 5_route.odb stays as it is."
+  exit
+}
+
+# Note each cell's place and each net's pin count, to find afterwards the
+# nets whose wires no longer fit
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [llength [$net getITerms]]
+  }
+  return [list $cells $nets]
+}
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach entry $unbuffered {
+  lassign $entry chain net driver
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $driver disconnect
+  $driver connect $gated
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 973 "Buffered scan_out\[$chain\] after [[$driver getInst] getName]."
+}
+global_connect
+
+if {$missed} {
+  estimate_parasitics -global_routing
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net with a new, moved or changed cell or a
+# changed pin count, so that they are routed again
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    dict set dirty $name $net
+  }
+}
+set unwired 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 975 "[dict size $dirty] nets changed, $unwired of them had wires."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract
+nsr_report_figures $report "routed, extracted, after the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 974 "Wrote 5_route.odb after the ECO."
