@@ -20,10 +20,17 @@ route-grt:
 route-detail:
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routed ECO: port buffers and timing repair at extracted parasitics, on
-# 5_route.odb in place, and nothing where nothing is needed
+# Routed ECO: clock-pin slew at TT (limit 60 ps, with 10 ps to spare here),
+# port buffers and timing repair at extracted parasitics, on 5_route.odb in
+# place, and nothing where nothing is needed
+NSR_CLOCK_SLEW_PS ?= 50
+FLOW_CLOCK_SLEW_NETS = $(FLOW_REPORTS)/clock_slew_nets.txt
 route-eco:
-	$(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cd $(NSR_ROOT) && FLOW_ODB=$(FLOW_RESULTS)/5_route.odb FLOW_CLOCK_SLEW_NETS=$(FLOW_CLOCK_SLEW_NETS) \
+		NSR_CLOCK_SLEW_PS=$(NSR_CLOCK_SLEW_PS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NSR_ROOT=$(NSR_ROOT) \
+		taskset -c $(FLOW_CPUS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/clock_slew.tcl \
+		> $(FLOW_WORK)/logs/asap7/londrina_nsr/base/5_4_clock_slew.log 2>&1
+	FLOW_CLOCK_SLEW_NETS=$(FLOW_CLOCK_SLEW_NETS) $(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final report, netlist and GDS
 route-final:

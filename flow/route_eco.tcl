@@ -3,6 +3,9 @@
 # Reads 5_route.odb and writes it back, changed only where needed:
 # - each scan_out port that a gate drives directly gets a buffer at its pin,
 #   like every other output;
+# - each clock net that flow/clock_slew.tcl lists over the slew limit at
+#   TT gets its SRAM clock gate moved next to the pin, or half of its sinks
+#   behind a new buffer;
 # - setup and hold are repaired at both corners on extracted parasitics,
 #   if either misses.
 # Then the changed cells are legalized, the changed nets routed again and
@@ -20,6 +23,7 @@ set report $::env(REPORTS_DIR)/5_eco_figures.txt
 file delete $report
 
 proc extract {} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
@@ -66,7 +70,17 @@ for {set chain 0} {$chain < $::env(NSR_SCAN_CHAINS)} {incr chain} {
   }
 }
 
-if {![llength $unbuffered] && !$missed} {
+# Clock nets over the slew limit at TT, from flow/clock_slew.tcl
+set slow_clocks {}
+set handle [open $::env(FLOW_CLOCK_SLEW_NETS)]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  lappend slow_clocks $line
+}
+close $handle
+utl::info FLW 976 "[llength $slow_clocks] clock nets over the slew limit at TT."
+
+if {![llength $unbuffered] && !$missed && ![llength $slow_clocks]} {
   utl::info FLW 972 "Nothing to change; 5_route.odb stays as it is."
   exit
 }
@@ -85,9 +99,72 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
-remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
+
+# Clock nets over the slew limit: move an SRAM's clock gate next to the
+# SRAM's clock pin; split a buffer's sinks and give the half farther from
+# it a buffer of its own at their centre
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach entry $slow_clocks {
+  lassign $entry net_name driver_name master_name slew pin_name
+  # The database escapes the brackets in names that the timer prints plain
+  set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+  set driver [$block findInst [string map {[ \\[ ] \\]} $driver_name]]
+  if {$net eq "NULL" || $driver eq "NULL"} {
+    utl::error FLW 977 "Cannot find clock net $net_name or its driver $driver_name."
+  }
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[string match ICG* $master_name] && [llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    set sram [[lindex $sinks 0] getInst]
+    lassign [[lindex $sinks 0] getAvgXY] ok pin_x pin_y
+    set box [$sram getBBox]
+    set halo [expr {int(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set x [expr {[$box xMin] - $halo - [[$driver getMaster] getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $halo}]
+    }
+    $driver setLocation $x $pin_y
+    $driver setPlacementStatus PLACED
+    utl::info FLW 978 [format "Moved %s next to the clock pin of %s (%s ps at TT)." $driver_name [$sram getName] $slew]
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set centre [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+  # A BUFx12 from the original net to a new net that takes the far sinks
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] nsr_clock_split_$split]
+  set new_net [odb::dbNet_create $block nsr_clock_split_$split]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach entry $far {
+    set iterm [lindex $entry 3]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation [expr {int([lindex $centre 0] * $dbu)}] [expr {int([lindex $centre 1] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr split
+  utl::info FLW 979 [format "Split %s: %d of %d sinks behind a new buffer at %.1f %.1f um (%s ps at TT)." \
+    $net_name [llength $far] [llength $sinks] {*}$centre $slew]
+}
+
+remove_fillers
 
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach entry $unbuffered {
@@ -103,10 +180,12 @@ foreach entry $unbuffered {
   $buffer setPlacementStatus PLACED
   utl::info FLW 973 "Buffered scan_out\[$chain\] after [[$driver getInst] getName]."
 }
+
 global_connect
 
-if {$missed} {
-  estimate_parasitics -global_routing
+# Moved clock gates and new clock buffers shift arrivals, so repair then too
+if {$missed || [llength $slow_clocks]} {
+  estimate_parasitics -placement
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
