@@ -146,7 +146,9 @@ module nsr_conv_array
   logic l2_take;
 
   // Local reset
-  always_ff @(posedge clk) begin
+  // Keep this unit its own reset register: synthesis would otherwise
+  // merge the units' equal reset registers into one flip-flop
+  (* keep *) always_ff @(posedge clk) begin
     rst_q <= rst_in;
   end
 

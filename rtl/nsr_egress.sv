@@ -27,7 +27,9 @@ module nsr_egress (
   logic         out_clk;
 
   // register reset and ready beside their pins
-  always_ff @(posedge clk) begin
+  // Keep this unit its own reset register: synthesis would otherwise
+  // merge the units' equal reset registers into one flip-flop
+  (* keep *) always_ff @(posedge clk) begin
     rst_q <= rst_in;
     ready_q <= out_ready;
   end

@@ -87,7 +87,9 @@ module nsr_feature
   logic [20:0] head_history;
 
   // Register the local reset
-  always_ff @(posedge clk) begin
+  // Keep this unit its own reset register: synthesis would otherwise
+  // merge the units' equal reset registers into one flip-flop
+  (* keep *) always_ff @(posedge clk) begin
     rst_q <= rst_in;
   end
 

@@ -55,7 +55,9 @@ module nsr_linebuf (
   logic [7:0]  bank_addr [2];
   logic [63:0] bank_rdata [2];
 
-  always_ff @(posedge clk) begin
+  // Keep this unit its own reset register: synthesis would otherwise
+  // merge the units' equal reset registers into one flip-flop
+  (* keep *) always_ff @(posedge clk) begin
     rst_q <= rst_in;
   end
 

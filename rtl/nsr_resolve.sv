@@ -228,7 +228,9 @@ module nsr_resolve
   logic                  beat_row_end_q;
   logic                  beat_take;
 
-  always_ff @(posedge clk) begin
+  // Keep this unit its own reset register: synthesis would otherwise
+  // merge the units' equal reset registers into one flip-flop
+  (* keep *) always_ff @(posedge clk) begin
     rst_q <= rst_in;
   end
 

@@ -41,7 +41,9 @@ module nsr_sequencer
   logic        crosses;
   logic [11:0] need_rows;
 
-  always_ff @(posedge clk) begin
+  // Keep this unit its own reset register: synthesis would otherwise
+  // merge the units' equal reset registers into one flip-flop
+  (* keep *) always_ff @(posedge clk) begin
     rst_q <= rst_in;
   end
 
