@@ -25,8 +25,12 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Keep full adders out of the stock map, which is slow at this size.
+# Keep the state machines in their RTL encoding: recoded, the resolve
+# fetch machine (3 bits to 5) left the sign-off command's RTL proof 376
+# registers short on run 005's RTL; kept, 28, all behind registers that
+# hold constant bits.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 NSR_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(NSR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

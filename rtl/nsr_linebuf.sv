@@ -33,7 +33,9 @@ module nsr_linebuf (
   logic        color_write_q;
   logic        lone_q;
   logic [7:0]  feat_addr_q;
-  logic [7:0]  color_addr_q;
+  // color addresses run from 132 to 214, so bit 7 is always 1 and not
+  // stored
+  logic [6:0]  color_addr_q;
   logic [63:0] feat_q;
   logic [31:0] color_q;
   logic [31:0] hold_q [2];
@@ -88,7 +90,7 @@ module nsr_linebuf (
   // pair colors; index 32 has no partner and goes out alone
   assign color_word = lone_q ? {32'd0, color_q} : {color_q, hold_q[bank_q]};
   assign write_data = color_phase_q ? color_word : feat_q;
-  assign write_addr = color_phase_q ? color_addr_q : feat_addr_q;
+  assign write_addr = color_phase_q ? {1'b1, color_addr_q} : feat_addr_q;
 
   always_ff @(posedge control_clk) begin
     if (rst_q) begin
@@ -124,7 +126,7 @@ module nsr_linebuf (
   always_ff @(posedge write_clk) begin
     bank_q <= lbw_col[0];
     feat_addr_q <= feat_addr;
-    color_addr_q <= color_addr;
+    color_addr_q <= color_addr[6:0];
     feat_q <= lbw_feat;
     color_q <= lbw_color;
     color_write_q <= index[0] | (index == 6'd32);

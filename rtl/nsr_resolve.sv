@@ -76,7 +76,8 @@ module nsr_resolve
   logic                  fetch_avail_q;
   logic [1:0]            column_q;
   logic [1:0]            tap_row_q;
-  logic [7:0]            base_q [3];
+  // column bases run from 132 to 163, so bit 7 is always 1 and not stored
+  logic [6:0]            base_q [3];
   logic [2:0]            half_q;
   logic [2:0]            bank_q;
   logic [5:0]            slot17_q [3];
@@ -177,7 +178,9 @@ module nsr_resolve
   logic [4:0]            fraction;
   logic [15:0]           recip;
   logic [21:0]           w_op_q [3];
-  logic [15:0]           recip_q;
+  // every reciprocal is at least 2^22 / 127 = 33,026, so bit 15 is always
+  // 1 and not stored
+  logic [14:0]           recip_q;
   logic [7:0]            recip_byte;
   logic [3:0]            exp_q;
   logic                  zero_q;
@@ -372,7 +375,7 @@ module nsr_resolve
         // latch the pixel's addresses and request the first color
         FETCH_SETUP: begin
           for (int k = 0; k < 3; k++) begin
-            base_q[k] <= column_base[k];
+            base_q[k] <= column_base[k][6:0];
             half_q[k] <= column[k][1];
             bank_q[k] <= column[k][0];
             slot17_q[k] <= slot17[k];
@@ -393,7 +396,7 @@ module nsr_resolve
           if (rr_take) begin
             if (tap_row_q != 2'd2) begin
               tap_row_q <= tap_row_q + 2'd1;
-              req_addr_q <= base_q[column_q] + {2'd0, slot17_q[tap_row_q + 2'd1]};
+              req_addr_q <= {1'b1, base_q[column_q]} + {2'd0, slot17_q[tap_row_q + 2'd1]};
             end else if (column_q == 2'd2) begin
               req_motion_q <= 1'b1;
               req_bank_q <= motion_bank_q;
@@ -423,7 +426,7 @@ module nsr_resolve
               req_valid_q <= 1'b1;
               req_motion_q <= 1'b0;
               req_bank_q <= bank_q[column_q + 2'd1];
-              req_addr_q <= base_q[column_q + 2'd1] + {2'd0, slot17_q[0]};
+              req_addr_q <= {1'b1, base_q[column_q + 2'd1]} + {2'd0, slot17_q[0]};
               fetch_state_q <= FETCH_COLOR;
             end else begin
               win_valid_q <= 1'b1;
@@ -806,7 +809,7 @@ module nsr_resolve
     for (int c = 0; c < 3; c++) begin
       w_op_q[c] <= weighted_q[c];
     end
-    recip_q <= recip;
+    recip_q <= recip[14:0];
     exp_q <= exponent;
     zero_q <= (kernel_sum_q == 12'd0);
     center_op_q <= center_q;
@@ -855,7 +858,7 @@ module nsr_resolve
   end
 
   // multiply by the two nibbles of one recip byte
-  assign recip_byte = norm_step_q[0] ? recip_q[15:8] : recip_q[7:0];
+  assign recip_byte = norm_step_q[0] ? {1'b1, recip_q[14:8]} : recip_q[7:0];
   assign norm_operand = w_op_q[norm_step_q[2:1]];
 
   nsr_clock_gate u_norm_product_gate (

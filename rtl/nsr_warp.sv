@@ -76,6 +76,7 @@ module nsr_warp
 
   logic rst_q;
   logic [15:0] y_max;
+  logic [10:0] y_max_rows_q;
 
   logic blend_held;
   logic feature_held;
@@ -173,12 +174,14 @@ module nsr_warp
     rst_q <= rst_in;
   end
 
-  // Set the row clamp of the frame
+  // Set the row clamp of the frame: 32 * tile_rows - 17, whose low five
+  // bits are always 01111, so only the rows are registered
   always_ff @(posedge clk) begin
     if (tile_start && !stall) begin
-      y_max <= {tile_rows, 5'd0} - 16'd17;
+      y_max_rows_q <= tile_rows - 11'd1;
     end
   end
+  assign y_max = {y_max_rows_q, 5'b01111};
 
   // Hold requests, blend warps first
   assign bw_ready = ~rst_q;
