@@ -494,7 +494,11 @@ clocks and no crossings. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 The SRAMs' clock pins hang on the register tree. The tree's targets at the
 slow corner are an insertion delay of at most 350 ps and a skew of at most
 50 ps over the registers, which the project's own clock-tree check holds
-it to.
+it to. The port budgets count from the mean clock arrival at the
+registers, so after the tree the flow brings every flip-flop on a port
+path to within 20 ps of that mean at the slow corner: an early one gets a
+clock buffer of its own, a late one moves up past its leaf buffer
+(``flow/port_clocks.tcl``).
 
 Scan
 ~~~~
@@ -527,28 +531,29 @@ gates and taps included) and macros, and starts at 53%:
 
    * - Quantity
      - Value
-   * - Standard cells with scan (57,421 cells)
-     - 9,409 um2
+   * - Standard cells with scan (56,351 cells)
+     - 9,303 um2
    * - Taps (estimate)
      - 88 um2
    * - SRAMs (4 x 16.72 x 84.0, 2 x 16.72 x 42.0, 16.72 x 21.6)
      - 7,384 um2
    * - Core at 53%
-     - 31,850 um2
+     - 31,650 um2
    * - Core height, 4:1
-     - 89.24 um, rounded up to 331 rows of 0.27 um (89.37 um)
+     - 88.95 um, rounded up to 330 rows of 0.27 um (89.10 um)
    * - Core width
-     - 356.94 um
+     - 355.86 um
    * - Die, with a 2.16 um margin on each side
-     - 361.26 x 93.69 um
+     - 360.18 x 93.42 um
 
 The history banks are 84 um tall and stand upright against the south core
 edge with a 2 um halo on their north side, so the core needs at least 326
-rows (88.02 um). The 53% rectangle gives 331 rows, which is enough, so the
-starting utilization is met (52.92%). The figures come from the synthesis
-of the frozen RTL in run 005, computed by ``scripts/flow_outline.py``
-(``make -f flow/flow.mk flow-outline``); the outline is fixed from there
-on (see RTL freeze).
+rows (88.02 um). The 53% rectangle gives 330 rows, which is enough, so the
+starting utilization is met (52.90%). The figures come from the synthesis
+of the frozen RTL (run 006: 56,351 cells, 13,501 flip-flops), computed by
+``scripts/flow_outline.py`` (``make -f flow/flow.mk flow-outline``); the
+outline is fixed from there on (see RTL freeze). Run 005 was laid out on
+the outline of the RTL before the freeze, 356.94 x 89.37 um.
 
 From west to east the strip holds the history group, half of the lanes,
 the line-buffer group and the other half of the lanes. The history group
@@ -557,7 +562,7 @@ channel, a 24.84 um gap for the warp, and banks 2 (MY) and 3 (R0) across a
 second 12.96 um channel. The fakeram pins all lie on one short side of the
 macro, so the mirrored bank of each pair turns its pins into the shared
 channel. Line buffer 0 (MY) and line buffer 1 (R0) face each other across
-a 12.96 um channel against the north edge, starting at x = 216.27 um,
+a 12.96 um channel against the north edge, starting at x = 215.73 um,
 and the weight SRAM lies under line buffer 1 with its pins in the
 same channel. The weight and window broadcasts therefore start from the
 middle of the lanes. Each macro has a 2 um halo.
@@ -691,9 +696,14 @@ named ``col`` carry ``x + 1`` (0 to 65).
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0bd042c``: the files under ``rtl/`` and the
-file list of ``design.json`` as they stand there. The synthesis of that RTL
-(run 005: 57,421 cells, 13,486 flip-flops) fixes the outline of the
-floorplan section. After the freeze, a change to the RTL needs a reason
-from a report, a review finding or a failing test, named in its commit
-message and, for a review finding, in ``doc/design_review.rst``.
+The RTL is frozen at commit ``47500e7``: the files under ``rtl/`` and the
+file list of ``design.json`` as they stand there. The sign-off command's
+rtl check passes on its synthesis (run 006, 7 of 7 items). The last changes before
+the freeze came from the sign-off command's rtl check on run 005's
+netlist: each unit keeps its own reset register (synthesis had merged
+them), and no register stores a bit that is always constant (synthesis
+had removed them, so the proof found no partner). The synthesis of the
+frozen RTL fixes the outline of the floorplan section. After the freeze,
+a change to the RTL needs a reason from a report, a review finding or a
+failing test, named in its commit message and, for a review finding, in
+``doc/design_review.rst``.
