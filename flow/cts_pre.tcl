@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set gate [[$net getFirstOutput] getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$inst getBBox]
-  set halo [expr {int(($::env(MACRO_ROWS_HALO_X) + 0.5) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set halo [expr {int($::env(NSR_SRAM_GATE_GAP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
     set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
   } else {

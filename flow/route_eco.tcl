@@ -120,7 +120,7 @@ foreach entry $slow_clocks {
     set sram [[lindex $sinks 0] getInst]
     lassign [[lindex $sinks 0] getAvgXY] ok pin_x pin_y
     set box [$sram getBBox]
-    set halo [expr {int(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
+    set halo [expr {int($::env(NSR_SRAM_GATE_GAP) * $dbu)}]
     if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
       set x [expr {[$box xMin] - $halo - [[$driver getMaster] getWidth]}]
     } else {
