@@ -183,9 +183,13 @@ foreach entry $unbuffered {
 
 global_connect
 
-# Moved clock gates and new clock buffers shift arrivals, so repair then too
+# Repair on the extracted parasitics of the routed nets. Moved clock gates
+# and new clock buffers shift arrivals, so repair then too. Run 005's first
+# ECO repaired on placement estimates, which showed no hold miss, while the
+# extracted parasitics gave -72.7 ps at SS and -53.8 ps at FF: the tree,
+# balanced on M5 estimates, had delayed the ungated registers by nine
+# buffers that the routed gated branches no longer needed.
 if {$missed || [llength $slow_clocks]} {
-  estimate_parasitics -placement
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
