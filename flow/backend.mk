@@ -18,9 +18,9 @@ export LAYER_PARASITICS_FILE = $(NSR_ROOT)/flow/cts_wire_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
-# Distance in um from an SRAM edge to its clock gate: the 2 um halo and a
-# half micron more. The stages erase MACRO_ROWS_HALO_X, so it has a name
-# of its own.
+# Distance in um from an SRAM edge to its clock gate when the routed ECO
+# moves the gate: the 2 um halo and a half micron more. The stages erase
+# MACRO_ROWS_HALO_X, so it has a name of its own.
 export NSR_SRAM_GATE_GAP = 2.5
 # Registers on port paths within 20 ps of the mean clock arrival at SS
 export NSR_PORT_CLOCK_PS = 20

@@ -12,21 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     utl::error FLW 950 "SRAM [$inst getName] has no clock net."
   }
   dict set ::nsr_sram_clocks [$inst getName] [$net getName]
-
-  # Put the SRAM's clock gate next to its clock pin, outside the halo, so
-  # that the gate's output wire is short. In run 005 the gate of history
-  # bank 0 sat 75 um from the pin and gave it a slew of 135 ps at TT.
-  set gate [[$net getFirstOutput] getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set box [$inst getBBox]
-  set halo [expr {int($::env(NSR_SRAM_GATE_GAP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $halo}]
-  }
-  $gate setLocation $x $pin_y
   $pin disconnect
 }
-detailed_placement
-utl::info FLW 951 "Took [dict size $::nsr_sram_clocks] SRAM clock pins off the tree and put their gates next to them."
+utl::info FLW 951 "Took [dict size $::nsr_sram_clocks] SRAM clock pins off the tree."
