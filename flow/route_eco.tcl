@@ -166,6 +166,24 @@ foreach entry $slow_clocks {
 
 remove_fillers
 
+# Extract again after clock edits, so that the timer's parasitics match
+# the netlist that the repair changes
+if {[llength $slow_clocks]} {
+  extract
+}
+
+# Repair on the extracted parasitics of the routed nets, before the port
+# buffers change the netlist under them. Moved clock gates and new clock
+# buffers shift arrivals, so repair then too. Run 005's first
+# ECO repaired on placement estimates, which showed no hold miss, while the
+# extracted parasitics gave -72.7 ps at SS and -53.8 ps at FF: the tree,
+# balanced on M5 estimates, had delayed the ungated registers by nine
+# buffers that the routed gated branches no longer needed.
+if {$missed || [llength $slow_clocks]} {
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach entry $unbuffered {
   lassign $entry chain net driver
@@ -182,16 +200,6 @@ foreach entry $unbuffered {
 }
 
 global_connect
-
-# Repair on the extracted parasitics of the routed nets. Moved clock gates
-# and new clock buffers shift arrivals, so repair then too. Run 005's first
-# ECO repaired on placement estimates, which showed no hold miss, while the
-# extracted parasitics gave -72.7 ps at SS and -53.8 ps at FF: the tree,
-# balanced on M5 estimates, had delayed the ungated registers by nine
-# buffers that the routed gated branches no longer needed.
-if {$missed || [llength $slow_clocks]} {
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
 
 detailed_placement
 check_placement -verbose
