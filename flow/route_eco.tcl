@@ -234,7 +234,10 @@ dict for {name net} $dirty {
   }
 }
 utl::info FLW 975 "[dict size $dirty] nets changed, $unwired of them had wires."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The detailed wires of the other nets fill the grid that incremental
+# global routing sees, so it may report congestion that the detailed
+# router then resolves
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
