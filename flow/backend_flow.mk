@@ -22,7 +22,9 @@ route-detail:
 
 # Routed ECO: clock-pin slew at TT (limit 60 ps, with 10 ps to spare here),
 # port buffers and timing repair at extracted parasitics, on 5_route.odb in
-# place, and nothing where nothing is needed
+# place, and nothing where nothing is needed. Not in route-build: on run
+# 005 its detailed route read guides for every net and reached 625,860
+# markers at 40% of its first pass, so it was stopped (runs/005).
 NSR_CLOCK_SLEW_PS ?= 50
 FLOW_CLOCK_SLEW_NETS = $(FLOW_REPORTS)/clock_slew_nets.txt
 route-eco:
@@ -45,7 +47,6 @@ route-image:
 route-build:
 	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/flow.mk flow-synth
 	$(FLOW_ORFS) route
-	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/backend_flow.mk route-eco FLOW_WORK=$(FLOW_WORK)
 	$(FLOW_ORFS) do-finish do-gds
 
 # Sign-off from a clean build: the flow to GDS in its own folder, then

@@ -1,4 +1,8 @@
 # Routed ECO on the detailed route with its fill
+#
+# NOT WORKING YET: on run 005 the detailed route below read guides for
+# every net, not only the changed ones, and reached 625,860 markers at 40%
+# of its first pass; it was stopped, and route-build leaves this stage out.
 
 # Reads 5_route.odb and writes it back, changed only where needed:
 # - each scan_out port that a gate drives directly gets a buffer at its pin,
