@@ -69,6 +69,16 @@ with the asap7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog, Python 3 with pytest. The design uses only the
 ASAP7 kit and its fakeram macros.
 
+## RTL freeze
+
+The RTL is frozen at commit `47500e7` (`doc/spec.rst`, RTL freeze). The
+last changes before it came from the sign-off command's rtl check on run
+005's netlist: each unit keeps its own reset register, and no register
+stores a bit that is always constant; synthesis keeps the state machines
+in their RTL encoding (`-nofsm`). The rtl check passes on the synthesis of
+the frozen RTL (run 006). From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test.
+
 ## Targets and results
 
 Every figure names the run that made it (records in `runs/`). The design is
