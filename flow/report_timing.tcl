@@ -28,7 +28,8 @@ note [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]
 note [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 note "setup_violations [sta::endpoint_violation_count max]"
 
-# Find the stall register: its D is on the out_ready net, behind port buffers only
+# Find the stall register: its D is on the out_ready net, behind port and
+# hold buffers only
 set block [ord::get_db_block]
 set nets [list [[$block findBTerm out_ready] getNet]]
 set stall {}
@@ -38,7 +39,7 @@ while {[llength $nets]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^BUF} $master]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
       lappend nets [[$inst findITerm Y] getNet]
     } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
       lappend stall [$inst getName]

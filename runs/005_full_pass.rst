@@ -171,3 +171,90 @@ directly and the hold misses above stand.
 Next for the clock tree: estimate clock wires nearer the routed layers
 than M5, or balance the ungated registers after routing, so that the
 tree is not built around branch delays that routing removes.
+
+Final stage and sign-off
+------------------------
+
+The final stage (fill, extraction, final report, GDS) read the detailed
+route as the router left it and took 7 minutes. Its own figures, with the
+SPEF read into each corner::
+
+    == routed, extracted parasitics
+    slow setup worst slack 30.7 ps
+    slow hold worst slack 10.4 ps
+    fast setup worst slack 265.6 ps
+    fast hold worst slack -2.8 ps
+
+The ECO's sessions, which extracted once with two corners loaded, had read
+hold at -72.7 ps at SS and -53.8 ps at FF on the same routing, and
+``flow/clock_slew.tcl`` 37.8 ps of worst clock-pin slew at TT where the
+sign-off command reads 79.7 ps: neither session's parasitics can be
+trusted as they stand, and both scripts need the SPEF read into each
+corner as the final report does.
+
+``signoff run signoff/londrina_nsr.toml -j 15 --record`` on this build,
+from a checkout of ``be3e86b`` (the RTL of ``0bd042c``), in
+``build/signoff/r005``::
+
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  structure    7 of 7 items passed, 85 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  bench        14 of 14 items passed, 103 s
+    PASS  macros       15 of 15 items passed, 136 s
+    PASS  crossings    2 of 2 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  parasitics   3 of 3 items passed, 257 s
+    FAIL  electrical   10 of 13 items passed, 258 s
+            fail slew/func/SS: 2 pins over; worst place6298/A 0.3287 ns (at most 0.32), _95321_/A2 0.3228 ns (at most 0.32)
+            fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    FAIL  slack        34 of 36 items passed, 267 s
+            fail hold/func/FF: -0.000739 ns (at least 0), in_valid to u_ingress.write_ptr[0]$_SDFFE_PP0P_/D; 2 of 28022 endpoints miss, by 0.001147 ns in all
+    PASS  corners      11 of 11 items passed, 273 s
+    PASS  gatesim      22 of 22 items passed, 463 s
+    PASS  lvs          7 of 7 items passed, 566 s
+    PASS  power        3 of 3 items passed, 761 s
+    PASS  exceptions   3 of 3 items passed, 951 s
+    PASS  constrained  19 of 19 items passed, 953 s
+    FAIL  clocks       8 of 10 items passed, 953 s
+            fail slew/func/TT: 79.688 ps (at most 60), u_resolve.lane_sel_q[8]$_SDFFCE_PP0P_/CLK; 28 of 13486 pins over
+    PASS  sdc          20 of 20 items passed, 954 s
+    FAIL  ir           0 of 2 items passed, 1091 s
+            fail drop/VDD: 7.6837 % (at most 3), 53.8 mV at u_conv_array.u_weights.u_macro (254.33, 34.56)
+            fail drop/VSS: 9.769 % (at most 3), 68.4 mV at u_conv_array.u_weights.u_macro (254.33, 34.176)
+    FAIL  drc          3 of 5 items passed, 1225 s
+            fail rule/M8.S.1: 38 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (222.03, 36.74) in londrina_nsr, ...
+            fail rule/V8.S.1-2: 3491 of 'Min. spacing between V8 : 57.nm' at (312.76, 42.12) in londrina_nsr, ...
+    PASS  mutants      2 of 2 items passed, 1251 s
+    PASS  routing      5 of 5 items passed, 1283 s
+
+(the shift-mode items repeat the func ones). Timing per corner, func
+mode, from ``timing/func/CORNER/setup.rpt`` and ``hold.rpt``: setup
++30.7, +199.7 and +263.0 ps and hold +10.4, +7.0 and -0.7 ps at SS, TT
+and FF. ``lock`` read N/A, since no copy of the locked limits lies beside
+that checkout; ``antenna`` N/A, as the kit has no antenna rules.
+
+What each failure points to, for the next layout (of the frozen RTL):
+
+- hold at FF and the two slew pins at SS: a working routed ECO, or hold
+  margin at global route;
+- clock-pin slew at TT: leaf clusters of smaller diameter, since the
+  worst pins sit on leaf nets spread over tens of microns;
+- ``scan_out`` buffers: present in later builds (``flow/scan_stitch.tcl``);
+- IR drop at the weight SRAM: more of its supply pins reached from M9, or
+  straps beside it, and the sources of ``[power]`` checked against the
+  neighbours' bumps;
+- V8 spacing: a cut pitch of 0.114 um for the stacks to M9 in
+  ``flow/pdn.tcl`` (the M8-to-M9 connection already uses it), and the M8
+  straps clear of the stacks.
+
+The project's own checks on this build (``make -f scripts/checks.mk checks
+CHECKS_RESULTS=build/r005/...``): four-state reset PASS; scan shift PASS
+on all eight chains of the final netlist (1,685 to 1,686 flip-flops, 684 s
+in Icarus); SLVT 12.4% of 62,205 logic cells, PASS; stall register +50.4
+ps, PASS (after its tracer learned to pass hold buffers, which it stopped
+at first: ``stall_register not found``); clock tree FAIL against the own
+targets, 432.6 ps insertion and 131.0 ps skew with the weight SRAM's clock
+pin earliest.

@@ -5,3 +5,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 003,3_5_place_dp,63.3,0.0,17.0,,,16810
 004,4_1_cts,0.5,0.0,3.5,,,18044
 004,5_1_grt,-9.3,-9.6,0.5,0,,18085
+005,4_1_cts,8.5,0.0,5.0,,,
+005,5_1_grt,6.4,0.0,4.2,0,,
+005,6_final_signoff,30.7,0.0,-0.7,0,3529,
+006,3_5_place_dp,44.4,0.0,14.9,,,
+006,4_1_cts,4.8,0.0,5.0,,,

@@ -82,29 +82,51 @@ from a report, a review finding or a failing test.
 ## Targets and results
 
 Every figure names the run that made it (records in `runs/`). The design is
-not signed off. Run 004 built the clock tree and routed globally without
-overflow; its detailed routing had not converged (20,457 markers after the
-first iteration), so no GDS, extraction or whole sign-off run exists yet,
-and every slack below rests on placement or global-route parasitics with
-the SRAMs' typical-only Liberty (estimates).
+not signed off. Run 005 is the first full pass: the RTL of `0bd042c` from
+synthesis to GDS, routed clean, and the whole `signoff run` on it (both
+modes at SS, TT and FF). It ended SIGNOFF FAIL on the items listed in
+`signoff/pending`, each with its figure: two hold endpoints 0.7 ps short
+at FF, 28 clock pins over the 60 ps slew at TT, two data pins over the
+slew limit at SS, eight `scan_out` ports without a buffer, the static drop
+at the weight SRAM, and the M8 and V8 spacing of the supply grid, plus
+the rtl check on the RTL before the freeze. The RTL was then changed for
+the rtl check and frozen (`47500e7`); run 006 has taken the frozen RTL
+through the clock tree. The routed ECO (`flow/route_eco.tcl`) that was to
+mend the timing and port items does not work yet (runs/005).
+
+![Routed layout of run 005](doc/images/layout.png)
+
+Run 005's routed database, wires on M2 to M7 (supply hidden): the four
+history banks on the west, the line buffers and the weight SRAM in the
+middle of the north edge. `doc/images/layout_units.png` shows its cells
+by unit; `doc/images/placement.png` is run 003's placement.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -9.3 ps, TNS -9.6 ps after global route (two input-buffer clock-gate enables behind `hist_valid`, changed in the RTL since, not yet placed) | run 004 | open |
-| Placed timing | within 50 ps of the period | +63.3 ps, TNS 0 | run 003 | met |
-| Hold | at SS and FF | +11.2 ps at SS, +0.5 ps at FF after global route | run 004 | open until extracted |
-| Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | 481 ps insertion, 90 ps skew over the flip-flops | run 004 | missed |
-| Stall register setup slack | reported | +374.7 ps (`u_egress.ready_q`) | run 003 | recorded |
+| Clock, setup | 1.0 GHz, SS, 5% derates, 30 ps uncertainty | WNS +30.7 ps at SS, +199.7 ps at TT, +263.0 ps at FF (func, extracted, `signoff` slack) | run 005 | met |
+| Hold | at SS, TT and FF | +10.4 ps at SS, +7.0 ps at TT, -0.7 ps at FF (2 of 28,022 endpoints, `in_valid` to `u_ingress.write_ptr[0]`) | run 005 | open |
+| Frozen RTL through the tree | | SS setup +4.8 ps, hold +6.1 ps; FF hold +5.0 ps (placement parasitics) | run 006 | recorded |
+| Clock-pin slew | at most 60 ps at TT | 79.7 ps, 28 of 13,486 pins over (`signoff` clocks) | run 005 | open |
+| Port registers at the mean arrival | within 20 ps at SS after the tree (flow's own target) | -14.8 to +18.2 ps of 398.4 ps (1,166 flip-flops) | run 005 | met |
+| Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | 432.6 ps insertion, 131.0 ps skew, extracted (`make check-clock-tree`) | run 005 | missed |
+| Stall register setup slack | reported | +50.4 ps (`u_egress.ready_q` launching to a lane clock-gate enable; capture +259.3 ps), extracted (`make check-stall`) | run 005 | recorded |
 | Throughput | `row_cycles * LANES / 66` at most 334.56 | 1757.5 x 12 / 66 = 319.5 | bench `workload` | met |
-| Backpressure, 30% ready withheld over 16 rows | no beat lost, duplicated or altered | pass | bench `backpressure` | met |
-| Bench against the model | bit-exact | 11 of 11 runs pass | `make bench` | met |
-| Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | `make test` on a clean clone at 0bd042c | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `make test` on a clean clone at 0bd042c | met |
-| Cells | about 50,000 (`LANES` 12 to 20) | 56,419 at 12 lanes (76,340 at 16) | runs 001, 003 | `LANES` = 12 |
-| Utilization | 53% at the floorplan | 53.38% (57.43% after the tree, 8,776 hold buffers) | runs 003, 004 | met |
-| SLVT share | at most 32% of cells | 14.9% after synthesis, 9.8% placed | run 003 | met |
-| Scan | eight chains within 10% | 1,685 and 1,686 flip-flops | run 003 | met |
-| Outline | 4:1, at least 326 rows | core 354.51 x 88.83 um, 329 rows | run 003 | set from synthesis |
-| Static IR drop | at most 3% per rail | not measured | | open |
-| Routing | M2 to M7, no overflow | global route: 0 overflow, M2 30.0%; detailed route not converged | run 004 | open |
-| DRC, LVS, antennas | clean | antennas 0 at global route; DRC and LVS not run | run 004 | open |
+| Bench against the model | bit-exact | 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from three random starts and all ones (`signoff` gatesim 22 of 22) | run 005 | met |
+| Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | CI at `47500e7` | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | CI at `47500e7` | met |
+| RTL against the netlist | proved (`signoff` rtl) | passes on the frozen RTL's synthesis (7 of 7); fails on run 005's netlist, whose RTL predates the two fixes | runs 005, 006 | open until a layout of the frozen RTL |
+| Cells | about 50,000 (`LANES` 12 to 20) | 56,351 after synthesis of the frozen RTL (57,421 in run 005) | runs 005, 006 | `LANES` = 12 |
+| Utilization | 53% at the floorplan | 52.90% (frozen RTL), 52.92% (run 005) | runs 005, 006 | met |
+| SLVT share | at most 32% of cells | 12.4% of 62,205 logic cells, final netlist (`make check-slvt`) | run 005 | met |
+| Scan | eight chains within 10%, shifted on the final netlist | 1,685 and 1,686 flip-flops; all eight shift bit-exact (`make check-scan`, 684 s in Icarus) | run 005 | met |
+| Outline | 4:1, at least 326 rows | core 355.86 x 89.10 um, 330 rows (frozen RTL); run 005 used 356.94 x 89.37 um | runs 005, 006 | set from synthesis |
+| Routing | M2 to M7, no overflow, no marker | global route 0 overflow; detailed route 0 markers after 2 h 54 min on 14 threads | run 005 | met |
+| Static IR drop | at most 3% per rail | VDD 7.68%, VSS 9.77%, both at the weight SRAM | run 005 | open |
+| DRC | clean | 38 M8.S.1 and 3,491 V8.S.1-2 markers in the supply grid's via stacks (74 of 370 windows) | run 005 | open |
+| LVS | every pin on its net | pass (7 of 7; metal and vias traced, as the kit has no LVS deck) | run 005 | met |
+| Antennas | clean | the kit has no antenna rules (N/A) | run 005 | N/A |
+
+The `lock` check read N/A in run 005 because the run was made from a
+separate checkout of `be3e86b` (the RTL of the layout), beside which there
+is no copy of the locked limits; CI runs `lock` on every change and it
+passes.
