@@ -230,7 +230,22 @@ from a checkout of ``be3e86b`` (the RTL of ``0bd042c``), in
     PASS  mutants      2 of 2 items passed, 1251 s
     PASS  routing      5 of 5 items passed, 1283 s
 
-(the shift-mode items repeat the func ones). Timing per corner, func
+(the shift-mode items repeat the func ones), then::
+
+    FAIL  rtl          3 of 6 items passed, 2236 s
+            fail outputs: 3 of 131 outputs differ from the RTL: hist_ready, in_ready, out_valid
+            fail registers: 11272 of 13300 registers' next states differ from the RTL: ...
+            fail macros: 83 of 780 macro inputs differ from the RTL: ...
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=10238 wire_length_um=3.88e+05 power_mw=57.196 period_ns=1 setup_slack_ns=0.030691 hold_slack_ns=-0.000739 ... segment_cycles=319.55
+    SIGNOFF FAIL londrina_nsr (not signed off): 21 passed; failed: rtl, ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check fails for the reasons that led to the two RTL changes before
+the freeze (merged reset registers, constant register bits removed by
+synthesis); on the synthesis of the frozen RTL it passes (run 006). Power
+on the workload is 57.2 mW, of which 37.8 mW in the SRAMs; utilization
+after routing 55.67%. Timing per corner, func
 mode, from ``timing/func/CORNER/setup.rpt`` and ``hold.rpt``: setup
 +30.7, +199.7 and +263.0 ps and hold +10.4, +7.0 and -0.7 ps at SS, TT
 and FF. ``lock`` read N/A, since no copy of the locked limits lies beside

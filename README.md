@@ -121,10 +121,15 @@ by unit; `doc/images/placement.png` is run 003's placement.
 | Scan | eight chains within 10%, shifted on the final netlist | 1,685 and 1,686 flip-flops; all eight shift bit-exact (`make check-scan`, 684 s in Icarus) | run 005 | met |
 | Outline | 4:1, at least 326 rows | core 355.86 x 89.10 um, 330 rows (frozen RTL); run 005 used 356.94 x 89.37 um | runs 005, 006 | set from synthesis |
 | Routing | M2 to M7, no overflow, no marker | global route 0 overflow; detailed route 0 markers after 2 h 54 min on 14 threads | run 005 | met |
+| Power | reported, SRAMs at 3 mW and 2 mW | 57.2 mW on the workload at 1 GHz (37.8 mW in the SRAMs, 6.7 mW clock, 1.0 mW leakage; `signoff` power) | run 005 | recorded |
+| Utilization after routing | | 55.67% of the core (62,205 cells, 10,238 um2, and the SRAMs) | run 005 | recorded |
 | Static IR drop | at most 3% per rail | VDD 7.68%, VSS 9.77%, both at the weight SRAM | run 005 | open |
 | DRC | clean | 38 M8.S.1 and 3,491 V8.S.1-2 markers in the supply grid's via stacks (74 of 370 windows) | run 005 | open |
 | LVS | every pin on its net | pass (7 of 7; metal and vias traced, as the kit has no LVS deck) | run 005 | met |
 | Antennas | clean | the kit has no antenna rules (N/A) | run 005 | N/A |
+
+`runs/signoff.csv` holds run 005's main figures, written by `signoff run
+--record`; the `record` check compares later runs with it.
 
 The `lock` check read N/A in run 005 because the run was made from a
 separate checkout of `be3e86b` (the RTL of the layout), beside which there
