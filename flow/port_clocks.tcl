@@ -28,18 +28,16 @@ proc nsr_port_clock_pins {} {
       lappend inputs $port
     }
   }
+  set ends {}
   foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 \
                   -unique_paths_to_endpoint] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set clock_pin [nsr_flop_clock_pin [get_cells -of_objects $pin]]
-    if {$clock_pin ne ""} {
-      dict set found [get_full_name $clock_pin] $clock_pin
-    }
+    lappend ends [get_property $path endpoint]
   }
   foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1000 \
                   -unique_paths_to_endpoint] {
-    set pin [get_property $path startpoint]
+    lappend ends [get_property $path startpoint]
+  }
+  foreach pin $ends {
     if {[get_property $pin is_port]} continue
     set clock_pin [nsr_flop_clock_pin [get_cells -of_objects $pin]]
     if {$clock_pin ne ""} {

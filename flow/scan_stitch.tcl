@@ -41,34 +41,30 @@ proc port_net {bterm} {
   return $net
 }
 
-proc new_buffer {name x y input output} {
+# A new cell of the master at x y, kept inside the core, with its pins
+# connected as the list of pin and net pairs says
+proc new_cell {master_name name x y connections} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {max([$core xMin], min($x, [$core xMax] - 1000))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+proc new_buffer {name x y input output} {
+  return [new_cell BUFx2_ASAP7_75t_R $name $x $y [list A $input Y $output]]
 }
 
 # The interface holds scan_out low in operation, so each chain leaves
 # through an AND with scan_en, and then through a buffer at the port like
 # every other output
 proc new_gate {name x y input enable output} {
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - 1000))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
-  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm B] connect $enable
-  [$inst findITerm Y] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
+  return [new_cell AND2x2_ASAP7_75t_R $name $x $y [list A $input B $enable Y $output]]
 }
 
 # Remove the tie cell and any buffers that drove an output before
