@@ -61,8 +61,8 @@ Other targets:
 | `make -f flow/flow.mk flow-dp` | the flow through detailed placement |
 | `make -f flow/flow.mk flow-outline` | recomputes the outline and pin order from a new synthesis |
 | `make -f flow/flow.mk flow-sources` | rewrites the supply sources of `signoff/londrina_nsr.toml` from the floorplan's M9 straps |
-| `make -f flow/backend_flow.mk route-cts route-grt route-detail route-eco route-final route-image` | the back end stage by stage on the last placement: clock tree with the port registers brought to the mean arrival, global and detailed route, the routed ECO (clock-pin slew at TT, port buffers, timing repair on extracted parasitics), final report and GDS, layout picture |
-| `make signoff` | from a clean `build/release`: the flow to GDS, `signoff run signoff/londrina_nsr.toml` (every check, both modes, SS, TT and FF) and `make checks` on that build |
+| `make -f flow/backend_flow.mk route-cts route-grt route-detail route-eco route-final route-image` | the back end stage by stage on the last placement: clock tree with the port registers brought to the mean arrival, global and detailed route, the routed ECO (clock-pin slew at TT, port buffers, timing repair on extracted parasitics; does not work yet, see runs/005), final report and GDS, layout pictures |
+| `make signoff` | from a clean `build/release`: the flow to GDS, `signoff run signoff/londrina_nsr.toml` (every check, both modes, SS, TT and FF) and `make checks` on that build; not yet run end to end (run 005 ran its stages one by one) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the asap7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`,
