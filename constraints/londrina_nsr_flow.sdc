@@ -11,3 +11,9 @@ source $::env(NSR_ROOT)/constraints/londrina_nsr_func.sdc
 # tree to -35.5 ps in run 005 for no path that the sign-off modes time.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# Hold on input paths with 10 ps to spare: routing and extraction took
+# run 005's worst hold at FF from +4.2 ps at global route to -0.7 ps at
+# sign-off, on paths from in_valid. Only
+# the flow reads this; the sign-off modes keep the budgets above.
+set_input_delay {*}$outside -min -10 [get_ports {rst_n in_valid in_data[*] scan_en scan_in[*] hist_valid hist_data[*] out_ready}]

@@ -11,11 +11,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # data endpoints under it and ran out of buffers (RSZ-0060).
 export HOLD_SLACK_MARGIN = 5
 
+# Repair slew to 10% under the libraries' limit: two pins of run 005 came
+# out of routing 3% over it at SS.
+export SLEW_MARGIN = 10
+
 # Clock tree
 # Estimate clock wires as M5, which has 19 ohm/um against the platform's
 # 51 for its clock default.
 export LAYER_PARASITICS_FILE = $(NSR_ROOT)/flow/cts_wire_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 20 um and 16 sinks. With the tree builder's
+# defaults (50 um, 20 sinks) run 005 had 28 register clock pins over the
+# specification's 60 ps of slew at TT (79.7 ps), all on wide leaf nets.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
 # Distance in um from an SRAM edge to its clock gate when the routed ECO

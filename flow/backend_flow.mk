@@ -54,12 +54,13 @@ route-build:
 # project's own checks on the same build
 SIGNOFF_WORK ?= build/release
 SIGNOFF_OUT ?= build/signoff/release
+JOBS ?= 8
 SIGNOFF_RESULTS = $(NSR_ROOT)/$(SIGNOFF_WORK)/results/asap7/londrina_nsr/base
 signoff:
 	rm -rf $(NSR_ROOT)/$(SIGNOFF_WORK)
 	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/backend_flow.mk route-build FLOW_WORK=$(NSR_ROOT)/$(SIGNOFF_WORK)
 	cd $(NSR_ROOT) && status=0; \
-	signoff run signoff/londrina_nsr.toml -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/londrina_nsr.toml -j $(JOBS) -D work=$(SIGNOFF_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_RESULTS=$(SIGNOFF_RESULTS) \
 		CHECKS_OUT=$(NSR_ROOT)/$(SIGNOFF_WORK)/checks || status=1; \
 	exit $$status

@@ -7,8 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap geometry in um
-set strap_width 1.6
-set strap_spacing 2.0
+set strap_width 2.0
+set strap_spacing 1.2
 set strap_pitch 21.6
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 
@@ -28,30 +28,60 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # without supply. Rails alternate every 0.27 um, starting with VSS at the
 # bottom of the core.
 set m8_width 0.08
-set m8_offset [expr {4 * 0.54 + 0.135 - $m8_width / 2}]
+# pdngen places a strap by its centre, so this puts it halfway between two
+# rails. Run 005 took the offset for its edge: the strap sat 0.04 um off
+# centre and left 38 M8.S.1 markers beside the other net's stacks, with
+# its own V8 cuts 0.055 um from the rails' (V8.S.1-2 asks for 0.057).
+set m8_offset [expr {4 * 0.54 + 0.135}]
 add_pdn_stripe -grid core -layer M8 -nets VDD -width $m8_width -pitch $strap_pitch \
   -offset $m8_offset
 add_pdn_stripe -grid core -layer M8 -nets VSS -width $m8_width -pitch $strap_pitch \
   -offset [expr {$m8_offset + $strap_pitch / 2}]
 
-# Find the SRAMs and the channels between them. Every SRAM and every gap
-# narrower than the strap pitch gets a pair of M9 straps at its centre,
-# because the rails, M8 and the SRAM pins all run east to west and only M9
-# can reach rows that lie between macros.
+# Find the SRAMs and the channels between them. Every SRAM gets a group of
+# three M9 pairs across its width, and every gap
+# narrower than the strap pitch a pair at its centre, because the rails,
+# M8 and the SRAM pins all run east to west and only M9 can reach rows
+# that lie between macros. The M9 straps are fed at their ends only, so a
+# lone pair over an SRAM in the middle of the strip carries the SRAM's
+# whole current half the die's height: run 005 dropped 7.7% on VDD and
+# 9.8% on VSS at the weight SRAM with one pair of 1.6 um straps over it.
+# Three pairs of 2.0 um straps, the widest that the deck allows on M9
+# (M9.W.5), give each net 6.0 um of width there instead of 1.6.
+set sram_width 2.0
+set sram_gap 1.2
+set sram_straps {VSS VDD VSS VDD VSS VDD}
+# Each group is one call of pairs at a pitch of 6.4 um, so its straps
+# stand 1.2 um apart. pdngen drops a strap that another call puts within
+# about 2.4 um of another net's strap, so the pairs beside a group keep
+# 2.6 um from it.
+set sram_pitch [expr {2 * ($sram_width + $sram_gap)}]
+set group_width [expr {[llength $sram_straps] / 2 * $sram_pitch - $sram_gap}]
+set m9_clearance 2.6
+
+# Each strap: net, left edge and width in um
+set straps {}
+set calls {}
 set spans {}
+set groups {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [$inst getName]]
-}
-set centres {}
-foreach span $spans {
-  lassign $span x0 x1 name
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  lappend spans [list $x0 $x1]
   set centre [expr {($x0 + $x1) / 2}]
-  if {[lsearch -real $centres $centre] < 0} {
-    lappend centres $centre
+  if {[lsearch -real $groups $centre] < 0} {
+    lappend groups $centre
+    set left [expr {$centre - $group_width / 2}]
+    lappend calls [list $left $sram_width $sram_gap $sram_pitch [expr {[llength $sram_straps] / 2}]]
+    foreach {vss vdd} $sram_straps {
+      lappend straps [list $vss $left $sram_width]
+      lappend straps [list $vdd [expr {$left + $sram_width + $sram_gap}] $sram_width]
+      set left [expr {$left + $sram_pitch}]
+    }
   }
-  utl::info FLW 930 [format "M9 pair over %s at %.2f um" $name $centre]
+  utl::info FLW 930 [format "M9 group of %d straps over %s at %.2f um" [llength $sram_straps] [$inst getName] $centre]
 }
 set merged {}
 foreach span [lsort -real -index 0 $spans] {
@@ -62,48 +92,76 @@ foreach span [lsort -real -index 0 $spans] {
     lappend merged [list $x0 $x1]
   }
 }
+
+# Pairs of 1.6 um straps in the gaps between the SRAM columns and the core
+# edges: one at the centre of a gap narrower than the strap pitch, and
+# otherwise as many as keep them within the pitch, spread evenly between
+# the groups' clearance and half a pitch from a core edge
+proc add_pair {centre} {
+  upvar straps straps calls calls strap_width strap_width strap_spacing strap_spacing pair_width pair_width
+  set left [expr {$centre - $pair_width / 2}]
+  lappend straps [list VSS $left $strap_width]
+  lappend straps [list VDD [expr {$left + $strap_width + $strap_spacing}] $strap_width]
+  lappend calls [list $left $strap_width $strap_spacing 0 1]
+}
+
+set macro_width 16.72
+set group_reach [expr {($group_width - $macro_width) / 2 + $m9_clearance + $pair_width / 2}]
 set edges [concat [list [list $core_x0 $core_x0]] $merged [list [list $core_x1 $core_x1]]]
+set regular 0
 for {set i 0} {$i < [llength $edges] - 1} {incr i} {
   set gap_x0 [lindex $edges $i 1]
   set gap_x1 [lindex $edges [expr {$i + 1}] 0]
   set gap [expr {$gap_x1 - $gap_x0}]
-  if {$gap > $pair_width && $gap < $strap_pitch} {
-    lappend centres [expr {($gap_x0 + $gap_x1) / 2}]
-    utl::info FLW 931 [format "M9 pair over the %.2f um channel at %.2f um" $gap [lindex $centres end]]
-  }
-}
-
-# Fill the rest at the regular pitch, away from the pairs placed above
-set regular 0
-for {set x [expr {$core_x0 + $strap_pitch / 2}]} {$x < $core_x1 - $pair_width / 2} {set x [expr {$x + $strap_pitch}]} {
-  set clear 1
-  foreach centre $centres {
-    if {abs($x - $centre) < $strap_pitch / 2} {
-      set clear 0
+  set first [expr {$i == 0}]
+  set last [expr {$i == [llength $edges] - 2}]
+  # Rows stop a halo short of each SRAM
+  set rows_x0 [expr {$first ? $gap_x0 : $gap_x0 + $::env(MACRO_ROWS_HALO_X)}]
+  set rows_x1 [expr {$last ? $gap_x1 : $gap_x1 - $::env(MACRO_ROWS_HALO_X)}]
+  if {$rows_x1 <= $rows_x0} continue
+  set low [expr {$first ? $core_x0 + $strap_pitch / 2 : $gap_x0 + $group_reach}]
+  set high [expr {$last ? $core_x1 - $strap_pitch / 2 : $gap_x1 - $group_reach}]
+  if {$gap < $strap_pitch} {
+    set centre [expr {($rows_x0 + $rows_x1) / 2}]
+    if {(!$first && $centre < $gap_x0 + $group_reach) || (!$last && $centre > $gap_x1 - $group_reach)} {
+      utl::error FLW 933 [format "The %.2f um channel at %.2f um has no room for an M9 pair beside the SRAM groups." $gap $centre]
     }
+    add_pair $centre
+    utl::info FLW 931 [format "M9 pair over the %.2f um channel at %.2f um" $gap $centre]
+    continue
   }
-  if {$clear} {
-    lappend centres $x
+  if {$high < $low} {
+    utl::error FLW 934 [format "The %.2f um gap from %.2f um has no room for an M9 pair." $gap $gap_x0]
+  }
+  set count [expr {int(ceil(($high - $low) / $strap_pitch)) + 1}]
+  set step [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0}]
+  for {set k 0} {$k < $count} {incr k} {
+    add_pair [expr {$count > 1 ? $low + $k * $step : ($low + $high) / 2}]
     incr regular
   }
+  utl::info FLW 935 [format "M9 pairs in the %.2f um gap from %.2f um: %d, %.2f um apart" $gap $gap_x0 $count $step]
 }
-utl::info FLW 932 "M9 pairs: [llength $centres], of which $regular at the regular pitch"
+utl::info FLW 932 "M9 straps: [llength $straps], of which [expr {2 * $regular}] in pairs between SRAM columns"
 
-foreach centre [lsort -real $centres] {
-  set offset [expr {$centre - $core_x0 - $pair_width / 2}]
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-    -pitch [expr {2 * $core_x1}] -offset $offset -number_of_straps 1 -extend_to_boundary
+# pdngen's offset places the centre of a call's first strap
+foreach call [lsort -real -index 0 $calls] {
+  lassign $call left width spacing pitch count
+  set pitch [expr {$count > 1 ? $pitch : 2 * $core_x1}]
+  add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$left + $width / 2 - $core_x0}] -number_of_straps $count -extend_to_boundary
 }
 
-# Vias. The cut pitches keep the V6 and V8 arrays within the spacing of the
-# deck, which pdngen's default arrays break. At most four cuts across a
+# Vias. A cut pitch of 0.114 um keeps the V8 cuts of the stacks 0.074 um
+# apart, where the deck asks for 0.057 (V8.S.1-2); the pitch of 0.078 um
+# of run 005 left 3,491 markers. pdngen's default arrays break the V6
+# spacing as well. At most four cuts across a
 # strap keep each stack narrow, so the tracks of M3 to M7 under an M9 strap
 # stay mostly free for signals.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins on M4 to the M9 pairs above them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
