@@ -82,8 +82,9 @@ are the bench's ``+test=`` names.
      - Rows in the SRAM channels get no supply when a regular M9 pitch
        misses a channel.
      - high
-     - The grid script puts an M9 pair over every SRAM and channel, found
-       by query.
+     - The grid script puts three M9 pairs over every SRAM, a pair over
+       every channel and pairs at most 21.6 um apart in every wider gap,
+       found by query.
      - the early sign-off run in CI; the flow check script
    * - 10
      - The planned cell area was too low, which made the outline wrong.

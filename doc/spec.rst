@@ -570,10 +570,17 @@ middle of the lanes. Each macro has a 2 um halo.
 Signals route on M2 to M7. The supply uses the cells' M1 and M2 rails and
 straps on M8 (horizontal) and M9 (vertical), joined by stacked vias to the
 rails and to the SRAMs' M4 supply pins. The rails, M8 and the SRAM pins all
-run east to west, so only M9 can feed them. Besides its regular pitch of
-21.6 um, the grid puts a VDD and VSS pair of M9 straps over every SRAM and
-over every channel between macros, found by query. The M9 straps are the
-block's supply pins.
+run east to west, so only M9 can feed them. The grid finds the SRAMs and
+the gaps between them by query: each SRAM gets three VDD and VSS pairs of
+2.0 um M9 straps across its width (2.0 um is the widest M9 that the rules
+allow), each channel between macros narrower than 21.6 um a pair at its
+centre, and each wider gap pairs at most 21.6 um apart. The M9 straps are
+the block's supply pins, and the display engine's grid meets them at the
+north and south edges, so an SRAM in the middle of the strip draws its
+current through the straps over it from both ends: with one pair of 1.6 um
+straps the weight SRAM dropped 7.7% (VDD) and 9.8% (VSS) in run 005,
+against the 3% limit. The M8 straps, 0.08 um wide, lie halfway between two
+rails so that they clear the other net's via stacks.
 
 Unit interfaces
 ---------------

@@ -31,6 +31,10 @@ export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
 # moves the gate: the 2 um halo and a half micron more. The stages erase
 # MACRO_ROWS_HALO_X, so it has a name of its own.
 export NSR_SRAM_GATE_GAP = 2.5
+# Leaf clock nets wider than 40 um (half-perimeter) split behind buffers
+# of the tree's own kind (flow/clock_split.tcl)
+export NSR_CLOCK_LEAF_UM = 40
+export NSR_CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 # Registers on port paths within 20 ps of the mean clock arrival at SS
 export NSR_PORT_CLOCK_PS = 20
 export NSR_PORT_CLOCK_ROUNDS = 3

@@ -18,6 +18,10 @@ dict for {name net_name} $::nsr_sram_clocks {
   }
 }
 
+# Leaf clock nets wider than NSR_CLOCK_LEAF_UM behind buffers of their own
+source $::env(NSR_ROOT)/flow/clock_split.tcl
+nsr_split_clock_leaves
+
 # Read the constraints again once the tree is built, so that the port
 # budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -1,0 +1,157 @@
+# Leaf clock nets that the tree left wide
+#
+# The tree builder clusters the sinks of the register tree, but below a
+# clock gate with up to about 200 sinks it stops its H-tree at 15 sinks a
+# branch and leaves each leaf net as wide as those sinks lie: on run 007's
+# tree the widest leaf nets spanned 90 um (half-perimeter), and run 005
+# had 28 register clock pins over the specification's 60 ps of slew at
+# TT, all on such nets. The SRAM clock nets of history banks 0 and 1 run
+# 63 to 76 um from their gates to the pins.
+#
+# nsr_split_clock_leaves puts every leaf net (a clock net whose sinks are
+# all clock pins of registers, SRAMs or clock gates) wider than
+# NSR_CLOCK_LEAF_UM behind new buffers: its sinks split in two at the
+# median of the longer side, each half behind a buffer at its centre, and
+# again while a half is still too wide; a lone SRAM pin gets a buffer
+# beside it. Each sink of a split net gains the same one buffer per round,
+# and the repair after the tree takes the new arrivals into account.
+# Cells are placed at their centres and legalized by the detailed
+# placement that follows.
+
+proc nsr_leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![$iterm isInputSignal]} {
+      return {}
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    # The tree builder's dummy loads stay where they are
+    if {[string match clkload* [$inst getName]]} continue
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK clk}
+        && ([[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} $master])} {
+      lappend sinks $iterm
+    } else {
+      return {}
+    }
+  }
+  return $sinks
+}
+
+proc nsr_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Half-perimeter in um of a list of points {x y} in database units
+proc nsr_span {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(([lindex $xs end] - [lindex $xs 0]) + ([lindex $ys end] - [lindex $ys 0])) / double($dbu)}]
+}
+
+proc nsr_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# A buffer at the centre of the sinks, driven from net, driving them
+proc nsr_buffer_sinks {net sinks master} {
+  global nsr_leaf_count
+  set block [ord::get_db_block]
+  set points [lmap iterm $sinks {nsr_iterm_xy $iterm}]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set name "nsr_leaf_$nsr_leaf_count"
+  incr nsr_leaf_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block $name]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set x [expr {$sum_x / [llength $points] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $points] - [$master getHeight] / 2}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $new_net
+}
+
+proc nsr_split_leaf {net limit master depth} {
+  set sinks [nsr_leaf_sinks $net]
+  set driver [nsr_net_driver $net]
+  if {![llength $sinks] || $driver eq "NULL"} {
+    return 0
+  }
+  set points [lmap iterm [concat [list $driver] $sinks] {nsr_iterm_xy $iterm}]
+  set span [nsr_span $points]
+  if {$span <= $limit || $depth > 3} {
+    return 0
+  }
+  if {[llength $sinks] == 1} {
+    nsr_buffer_sinks $net $sinks $master
+    return 1
+  }
+  # Split at the median of the sinks' longer side
+  set sink_points [lmap iterm $sinks {concat [nsr_iterm_xy $iterm] [list $iterm]}]
+  set xs [lsort -integer [lmap point $sink_points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $sink_points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $sink_points]
+  set half [expr {[llength $ordered] / 2}]
+  set count 0
+  foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    set new_net [nsr_buffer_sinks $net [lmap point $part {lindex $point 2}] $master]
+    incr count
+    incr count [nsr_split_leaf $new_net $limit $master [expr {$depth + 1}]]
+  }
+  return $count
+}
+
+proc nsr_split_clock_leaves {} {
+  global nsr_leaf_count
+  set nsr_leaf_count 0
+  set limit $::env(NSR_CLOCK_LEAF_UM)
+  set master [[ord::get_db] findMaster $::env(NSR_CLOCK_LEAF_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 990 "No master $::env(NSR_CLOCK_LEAF_BUFFER)."
+  }
+  set block [ord::get_db_block]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks [nsr_leaf_sinks $net]
+    set driver [nsr_net_driver $net]
+    if {![llength $sinks] || $driver eq "NULL"} continue
+    set span [nsr_span [lmap iterm [concat [list $driver] $sinks] {nsr_iterm_xy $iterm}]]
+    if {$span > $limit} {
+      lappend wide [list $net $span [llength $sinks]]
+    }
+  }
+  set buffers 0
+  set widest 0
+  foreach entry $wide {
+    lassign $entry net span count
+    set widest [expr {max($widest, $span)}]
+    incr buffers [nsr_split_leaf $net $limit $master 0]
+  }
+  utl::info FLW 991 [format "Leaf clock nets wider than %s um: %d (widest %.1f um); %d buffers added." \
+    $limit [llength $wide] $widest $buffers]
+  return $buffers
+}
