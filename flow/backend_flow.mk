@@ -20,19 +20,12 @@ route-grt:
 route-detail:
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routed ECO: clock-pin slew at TT (limit 60 ps, with 10 ps to spare here),
-# port buffers and timing repair at extracted parasitics, on 5_route.odb in
-# place, and nothing where nothing is needed. Not in route-build: on run
-# 005 its detailed route read guides for every net and reached 625,860
-# markers at 40% of its first pass, so it was stopped (runs/005).
-NSR_CLOCK_SLEW_PS ?= 50
-FLOW_CLOCK_SLEW_NETS = $(FLOW_REPORTS)/clock_slew_nets.txt
+# Routed ECO (flow/route_eco.tcl): slew, capacitance, setup and hold
+# repaired on extracted parasitics, with every unchanged cell locked, on
+# 5_route.odb in place, and nothing where nothing is needed. Not in
+# route-build until it has run on a routed database (runs/007).
 route-eco:
-	cd $(NSR_ROOT) && FLOW_ODB=$(FLOW_RESULTS)/5_route.odb FLOW_CLOCK_SLEW_NETS=$(FLOW_CLOCK_SLEW_NETS) \
-		NSR_CLOCK_SLEW_PS=$(NSR_CLOCK_SLEW_PS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NSR_ROOT=$(NSR_ROOT) \
-		taskset -c $(FLOW_CPUS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/clock_slew.tcl \
-		> $(FLOW_WORK)/logs/asap7/londrina_nsr/base/5_4_clock_slew.log 2>&1
-	FLOW_CLOCK_SLEW_NETS=$(FLOW_CLOCK_SLEW_NETS) $(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final report, netlist and GDS
 route-final:

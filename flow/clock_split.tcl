@@ -75,10 +75,10 @@ proc nsr_buffer_sinks {net sinks master} {
     set sum_x [expr {$sum_x + [lindex $point 0]}]
     set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
-  set name "nsr_leaf_$nsr_leaf_count"
+  # A netlist may not give a cell and a net one name
+  set buffer [odb::dbInst_create $block $master "nsr_leaf_buf_$nsr_leaf_count"]
+  set new_net [odb::dbNet_create $block "nsr_leaf_net_$nsr_leaf_count"]
   incr nsr_leaf_count
-  set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block $name]
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
