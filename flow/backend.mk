@@ -47,6 +47,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(NSR_ROOT)/flow/route_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NSR_ROOT)/flow/route_post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(NSR_ROOT)/flow/global_connect.tcl
 
+# Routed ECO: hold at FF and SS with 3 ps to spare (flow/route_eco.tcl)
+export NSR_ECO_HOLD_PS = 3
+
 # Final report
 # M8 and M9 need a resistance before the drop analysis (PSM-0021), and
 # each corner needs its own SPEF.

@@ -20,11 +20,11 @@ route-grt:
 route-detail:
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routed ECO (flow/route_eco.tcl): slew, capacitance, setup and hold
-# repaired on extracted parasitics, with every unchanged cell locked, on
-# 5_route.odb in place, and nothing where nothing is needed. Not in
-# route-build until it has run on a routed database (runs/007).
+# Routed ECO (flow/route_eco.tcl): the last setup and hold misses mended by
+# swapping cells between threshold-voltage flavours on 5_route.odb in
+# place; nothing where nothing is needed
 route-eco:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco_rc.tcl RUN_LOG_NAME_STEM=5_4_eco_rc
 	$(FLOW_ORFS) run RUN_SCRIPT=$(NSR_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final report, netlist and GDS
@@ -36,10 +36,12 @@ route-image:
 	cd $(NSR_ROOT) && FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_IMAGE=$(NSR_ROOT)/doc/images/layout.png \
 		QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -exit flow/final_image.tcl
 
-# Everything from synthesis to GDS, by the flow's own dependencies
+# Everything from synthesis to GDS, by the flow's own dependencies, with
+# the routed ECO between the detailed route and the final stage
 route-build:
 	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/flow.mk flow-synth
 	$(FLOW_ORFS) route
+	$(MAKE) --no-print-directory -f $(NSR_ROOT)/flow/backend_flow.mk route-eco
 	$(FLOW_ORFS) do-finish do-gds
 
 # Sign-off from a clean build: the flow to GDS in its own folder, then

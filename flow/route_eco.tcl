@@ -1,144 +1,148 @@
-# Routed ECO on the detailed route
+# Routed ECO by threshold-voltage swaps
 #
-# Reads 5_route.odb, times it at SS and FF on the SPEF that this session
-# extracts and reads into each corner (as the final report does), and
-# repairs what misses: slew and capacitance, setup, and hold with
-# HOLD_SLACK_MARGIN to spare. Only new and resized cells may move: every
-# other cell is locked around the legalization, so the routing of the
-# untouched nets stays as it is. The nets of new, moved and resized cells
-# lose their wires and are routed again by incremental global routing and
-# the detailed router; the fill cells are taken out first and put back
-# after. A database that needs nothing is left unchanged.
+# Reads 5_route.odb and the SPEF that flow/route_eco_rc.tcl extracted from
+# it into each corner (as the final report does), and mends the last setup misses at SS and hold
+# misses at FF by swapping cells on their paths between the L, R and SL
+# flavours of the same cell. The flavours share footprint and pins, so no
+# cell moves and no wire changes: the database is written back in place
+# and the final stage writes the netlist and GDS from it. A swap stands
+# only if it improves its endpoint and leaves the other corner's worst
+# slack at or above its target (0 for setup, NSR_ECO_HOLD_PS for hold).
+# A database that needs nothing is left unchanged.
 #
-# Run 005's first ECO script legalized without locking, so the detailed
-# placement moved cells all over the block and the detailed route faced
-# 625,860 markers; it was stopped.
+# Two earlier versions repaired with buffers and routed the changed nets
+# again: on run 005, and on run 007 with every unchanged cell locked, the
+# detailed router reached about 625,000 markers 30 to 40% into its first
+# pass, having read the guides of every net, and was stopped.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(NSR_ROOT)/flow/route_figures.tcl
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_eco_figures.txt
 file delete $report
+set hold_target $::env(NSR_ECO_HOLD_PS)
 
-# Extract once and read the SPEF into each corner
-proc nsr_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach scene {slow fast} {
-    read_spef -corner $scene $spef
+# The SPEF of flow/route_eco_rc.tcl, from a session of its own
+set spef $::env(RESULTS_DIR)/5_eco.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+nsr_report_figures $report "routed, extracted, before the ECO"
+
+# Worst slack in ps of a side (max or min) at a scene
+proc nsr_worst {side scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
+  return $worst
 }
 
-# Worst setup and hold slack in ps at each corner, and slew and
-# capacitance misses
-proc nsr_misses {} {
-  set found {}
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      set worst 1e9
-      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
+# The same cell in another flavour, or "" where there is none
+proc nsr_flavour {master_name step} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base vt]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name "${base}_ASAP7_75t_[lindex $order $index]"
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
+# Worst slack in ps at one endpoint pin
+proc nsr_endpoint_slack {pin side scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Swap cells on the worst path to each endpoint under target. step +1 is a
+# slower flavour (hold), -1 a faster one (setup). A swap renews the timing
+# and frees the timer's path objects, so each path is read into names
+# before anything changes.
+proc nsr_swap_paths {side scene target step other_side other_scene other_target} {
+  set swaps 0
+  set endpoints [lmap path [find_timing_paths -path_delay $side -scenes $scene -slack_max $target \
+    -group_path_count 1000 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+  foreach endpoint_name $endpoints {
+    set endpoint [get_pins $endpoint_name]
+    set path [lindex [find_timing_paths -to $endpoint -path_delay $side -scenes $scene -group_path_count 1] 0]
+    set slack [get_property $path slack]
+    if {$slack >= $target} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
       }
-      dict set found "$scene [expr {$side eq "max" ? "setup" : "hold"}]" $worst
+    }
+    foreach cell_name $cells {
+      set inst [get_cells $cell_name]
+      set master [get_property $inst ref_name]
+      set flavour [nsr_flavour $master $step]
+      if {$flavour eq ""} continue
+      set other_before [nsr_worst $other_side $other_scene]
+      replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
+      set now [nsr_endpoint_slack $endpoint $side $scene]
+      set other_now [nsr_worst $other_side $other_scene]
+      if {$now > $slack && $other_now >= min($other_target, $other_before)} {
+        utl::info FLW 984 [format "%s: %s to %s, %s slack at %s %.1f to %.1f ps" $cell_name \
+          $master $flavour [expr {$side eq "max" ? "setup" : "hold"}] $endpoint_name $slack $now]
+        set slack $now
+        incr swaps
+        if {$slack >= $target} break
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    if {$slack < $target} {
+      utl::warn FLW 985 [format "%s slack at %s stays at %.1f ps." \
+        [expr {$side eq "max" ? "Setup" : "Hold"}] $endpoint_name $slack]
     }
   }
-  return $found
+  return $swaps
 }
 
-nsr_extract 5_eco_before
-nsr_report_figures $report "routed, extracted, before the ECO"
-set missed 0
-dict for {name slack} [nsr_misses] {
-  utl::info FLW 970 [format "%s worst slack %.1f ps before the ECO" $name $slack]
-  set margin [expr {[string match "* hold" $name] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-  if {$slack < $margin} {
-    set missed 1
+set before [dict create]
+foreach scene {slow fast} {
+  foreach side {max min} {
+    dict set before "$scene $side" [nsr_worst $side $scene]
+    utl::info FLW 970 [format "%s %s worst slack %.1f ps before the ECO" $scene \
+      [expr {$side eq "max" ? "setup" : "hold"}] [dict get $before "$scene $side"]]
   }
 }
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-utl::info FLW 971 "Slew misses $slew_misses, capacitance misses $cap_misses before the ECO."
-
-if {!$missed && !$slew_misses && !$cap_misses} {
+if {[dict get $before "slow max"] >= 0 && [dict get $before "fast min"] >= $hold_target
+    && [dict get $before "slow min"] >= $hold_target} {
   utl::info FLW 972 "Nothing to change; 5_route.odb stays as it is."
   exit
 }
 
-# Each cell's place, orientation and master before the ECO
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+# Setup first, then hold at each corner, twice round
+set swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  incr swaps [nsr_swap_paths max slow 0 -1 min fast $hold_target]
+  incr swaps [nsr_swap_paths min fast $hold_target 1 max slow 0]
+  incr swaps [nsr_swap_paths min slow $hold_target 1 max slow 0]
 }
-
-remove_fillers
-global_route -start_incremental
-if {$slew_misses || $cap_misses} {
-  repair_design -verbose
-}
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+foreach scene {slow fast} {
+  foreach side {max min} {
+    utl::info FLW 970 [format "%s %s worst slack %.1f ps after the ECO" $scene \
+      [expr {$side eq "max" ? "setup" : "hold"}] [nsr_worst $side $scene]]
   }
 }
-detailed_placement
-foreach entry $locked {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
-
-# Take the wires off every net of a new, moved or resized cell
-set dirty [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-set unwired 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-utl::info FLW 975 "$changed cells new, moved or resized; [dict size $dirty] nets to route again, $unwired of them had wires."
-
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-nsr_extract 5_eco_after
 nsr_report_figures $report "routed, extracted, after the ECO"
-dict for {name slack} [nsr_misses] {
-  utl::info FLW 970 [format "%s worst slack %.1f ps after the ECO" $name $slack]
+if {$swaps == 0} {
+  utl::info FLW 972 "No swap helped; 5_route.odb stays as it is."
+  exit
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 974 "Wrote 5_route.odb after the ECO."
+utl::info FLW 974 "Wrote 5_route.odb after $swaps flavour swaps."

@@ -10,3 +10,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 005,6_final_signoff,30.7,0.0,-0.7,0,3529,
 006,3_5_place_dp,44.4,0.0,14.9,,,
 006,4_1_cts,4.8,0.0,5.0,,,
+007,4_1_cts,3.7,0.0,3.1,,,
+007,5_1_grt,0.2,0.0,5.0,0,,
+007,6_final_signoff,-6.5,-13.9,-3.5,0,0,10170
+008,6_final_signoff,1.0,0.0,1.3,0,0,

@@ -1,0 +1,162 @@
+Run 007: make signoff from a clean checkout
+============================================
+
+``make signoff FLOW_CPUS=0-13 FLOW_THREADS=14 JOBS=15 SIGNOFF_FLAGS=--record``
+in a fresh clone of commit ``b961d0d``, the frozen RTL of ``47500e7`` with
+the flow of this session: ``build/release`` emptied, the flow from
+synthesis to GDS (``route-build``), ``signoff run signoff/londrina_nsr.toml``
+on that build, then ``make checks`` on it. Two earlier starts of the same
+command were stopped before detailed routing, to take in the leaf clock
+buffers and then a name clash that they brought (see below).
+
+Changes since run 005
+---------------------
+
+- Supply grid (``flow/pdn.tcl``): each SRAM has three VDD and VSS pairs of
+  2.0 um M9 straps across it instead of one pair of 1.6 um, so each net
+  has 6.0 um of M9 there; other pairs are 2.0 um wide too. The stacked
+  vias use a cut pitch of 0.114 um (0.078 um before, which left the V8
+  cuts 0.038 um apart against the 0.057 um of V8.S.1-2), and the M8 straps
+  lie halfway between two rails (pdngen places a strap by its centre;
+  run 005 was 0.04 um off). pdngen drops a strap that a separate call puts
+  1.2 um from another net's strap (``PDN-0179`` on a trial, and missing VSS
+  straps on another), so each SRAM's group is one call at a 6.4 um pitch
+  and other pairs keep 2.6 um from it. A probe of the floorplan's grid
+  found no two V8 cuts closer than 0.057 um and no M8 shapes of the two
+  nets closer than 0.04 um. The supply sources were regenerated from that
+  floorplan (``make -f flow/flow.mk flow-sources``): 33 straps a net, each
+  fed at both ends.
+- Clock tree: leaf clusters of at most 20 um and 16 sinks, and
+  ``flow/clock_split.tcl`` after the tree, which puts every leaf clock net
+  wider than 40 um (half-perimeter) behind BUFx12 buffers at the centres
+  of its halves, and an SRAM's lone clock pin behind a buffer beside it.
+  The tree builder clusters the register tree only: below a clock gate it
+  stops its H-tree at 15 sinks a branch, and those leaf nets spanned up to
+  90 um here. A typical-corner session on the tree with placement
+  parasitics read a worst register or SRAM clock-pin slew of 47.0 ps with
+  the split, against 160.9 ps (history bank 0's SRAM, its gate 76 um away)
+  and 87.4 ps (``u_conv_array.write_hot``) without it.
+- The flow repairs slew 10% under the libraries' limit (``SLEW_MARGIN``),
+  and the flow SDC times input hold 10 ps early.
+
+Flow (``build/release``)
+------------------------
+
+Synthesis gave the frozen netlist of run 006 (56,351 cells, 13,501
+flip-flops); the outline is the committed one (core 355.86 x 89.10 um,
+330 rows, 52.90%). The grid script placed a group of six straps over each
+of the seven SRAMs, a pair over each of the three pin channels and pairs
+in the three wider gaps, 33 straps a net::
+
+    [INFO FLW-0930] M9 group of 6 straps over u_conv_array.u_weights.u_macro at 253.79 um
+    [INFO FLW-0931] M9 pair over the 12.98 um channel at 238.94 um
+    [INFO FLW-0935] M9 pairs in the 95.87 um gap from 262.15 um: 5, 19.81 um apart
+    [INFO FLW-0932] M9 straps: 66, of which 24 in pairs between SRAM columns
+
+After the tree, the split and the port registers::
+
+    [INFO FLW-0991] Leaf clock nets wider than 40 um: 98 (widest 89.6 um); 218 buffers added.
+    [INFO FLW-0962] Port registers after round 1: 1167, at slow from -17.1 to +19.1 ps of the mean 409.9 ps; 0 early and 0 late by more than 20 ps
+    [INFO RSZ-0032] Inserted 1930 hold buffers.
+    == after repair and detailed placement
+    slow setup worst slack 3.7 ps
+    slow hold worst slack 13.3 ps
+    fast setup worst slack 257.0 ps
+    fast hold worst slack 3.1 ps
+
+Global route had no overflow (17.09% of the resources used, 496,308 um)
+and repair added 231 hold buffers: SS setup +0.2 ps, hold +13.4 ps; FF hold
++5.0 ps. The detailed route took 1 h 41 min on 14 threads: 18,732 markers
+after the first pass, 2,534 after the second, 0 at the end. The final
+report, on the extracted parasitics read into each corner, gave SS setup
+-6.5 ps and FF hold -3.5 ps. From a clean clone the whole command took
+146 minutes: 21 minutes to global route, 101 in detailed routing, 5 for
+the final stage and GDS, 15 for ``signoff run`` and 4 for ``make checks``.
+
+Sign-off of run 007
+-------------------
+
+``signoff run signoff/londrina_nsr.toml -j 15 -D work=build/release
+--out build/signoff/release --record``::
+
+    PASS  electrical   13 of 16 items passed (3 failed: stale pending rows)
+    FAIL  slack        33 of 36 items passed, 187 s
+            fail setup/func/SS: -0.006488 ns (at least 0), u_resolve.tap_select_q[8]$_SDFFE_PP0P_/QN to u_resolve.u_kernel_sigmoid.seg_n_q[2]$_DFF_P_/D; 3 of 28052 endpoints miss, by 0.01387 ns in all
+            fail hold/func/FF: -0.003472 ns (at least 0), u_hist_fill.g_entry[2].entry_q[0]$_DFF_P_/QN to u_warp.u_bank0.u_macro/wd_in[0]; 12 of 28052 endpoints miss, by 0.01926 ns in all
+    OPEN  clocks       8 of 10 items passed, 536 s
+            fail slew/func/TT: 65.281 ps (at most 60), u_hist_fill.g_entry[2].entry_q[126]$_DFF_P_/CLK; 9 of 13501 pins over
+    OPEN  ir           0 of 2 items passed, 657 s
+            fail drop/VDD: 3.327 % (at most 3), 23.3 mV at u_conv_array.u_weights.u_macro (253.79, 34.56)
+            fail drop/VSS: 3.5434 % (at most 3), 24.8 mV at u_conv_array.u_weights.u_macro (253.79, 34.176)
+    FAIL  drc          3 of 5 items passed, 679 s   (2 failed: stale pending rows)
+    FAIL  rtl          7 of 10 items passed, 872 s  (3 failed: stale pending rows)
+    SIGNOFF FAIL londrina_nsr (not signed off): 22 passed; failed: rtl, drc, slack, electrical; open: ir, clocks
+
+The rtl, drc and electrical failures are only pending rows of run 005
+whose items now pass: the rtl check proves the frozen RTL against this
+netlist (29 of 41,615 compare points rest on 20,000 random cycles), the
+deck finds no V8.S.1-2 or M8.S.1 marker, no pin is over the slew limit at
+SS, and every ``scan_out`` has its buffer. Static drop fell from 7.68% to
+3.33% (VDD) and from 9.77% to 3.54% (VSS), still at the weight SRAM; the
+clock-pin slew at TT from 79.7 ps on 28 pins to 65.3 ps on 9. Power 57.1
+mW (37.8 mW in the SRAMs, 7.0 mW clock, 1.0 mW leakage), 61,354 placed
+cells, 10,170 um2 of cells and 55.8% utilization, 382,838 um of wire.
+The mutants check passes (28 of 30 and 16 of 20) with a new control
+survivor, 111 (``u_resolve.seg_end`` stuck at 1 in the window's segment
+end), which has no better test yet.
+
+``make checks`` on the same build: four-state reset PASS, scan shift on
+the final netlist PASS for all eight chains (1,687 to 1,688 flip-flops),
+SLVT 10.7% PASS, stall register +23.1 ps PASS, clock tree FAIL (209.3 ps
+skew, 520.6 ps insertion, against the flow's own 50 and 350 ps). make
+signoff therefore exited non-zero, as it must.
+
+Run 008: the routed ECO on run 007
+----------------------------------
+
+A copy of run 007's build in ``build/r008``, then ``make -f
+flow/backend_flow.mk route-eco route-final FLOW_WORK=build/r008``:
+``flow/route_eco_rc.tcl`` extracts 5_route.odb into a SPEF and
+``flow/route_eco.tcl`` reads it into both corners and swaps cells between
+the L, R and SL flavours on the failing paths, each swap kept only where
+it improves its endpoint and leaves the other corner's worst slack at or
+above its target. Its timing before the swaps equalled the sign-off
+command's, to the tenth of a picosecond::
+
+    [INFO FLW-0970] slow setup worst slack -6.5 ps before the ECO
+    [INFO FLW-0970] fast hold worst slack -3.5 ps before the ECO
+    [INFO FLW-0984] u_resolve.tap_select_q[8]$_SDFFE_PP0P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, setup slack at u_resolve.u_kernel_sigmoid.seg_n_q[2]$_DFF_P_/D -6.5 to 1.0 ps
+    [INFO FLW-0984] u_hist_fill.g_entry[2].entry_q[0]$_DFF_P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold slack at u_warp.u_bank0.u_macro/wd_in[0] -3.5 to 5.1 ps
+    [WARNING FLW-0985] Hold slack at u_conv_array.g_pair[7].g_word[0].even_q[54]$_DFF_P_/SI stays at 1.3 ps.
+    [INFO FLW-0970] slow setup worst slack 1.0 ps after the ECO
+    [INFO FLW-0970] slow hold worst slack 16.5 ps after the ECO
+    [INFO FLW-0970] fast hold worst slack 1.3 ps after the ECO
+
+70 swaps in all: one flip-flop to SL for setup, 67 flip-flops and two
+buffers to R for hold at FF (target 3 ps; one scan link stays at 1.3 ps).
+No cell moves and no wire changes, so the final stage only writes the
+netlist, SPEF and GDS again.
+
+Two earlier forms of this ECO failed and are not in the flow. One that
+repaired with buffers and routed the changed nets again (run 005, and
+again on run 007 with every unchanged cell locked around the
+legalization) made the detailed router read the guides of every net and
+reach 625,665 markers 30% into its first pass; it was stopped. One that
+extracted in the same session as the swaps wrote a database whose wires
+the extraction had reordered: its GDS lacked nine M2 shapes, and the
+sign-off command's lvs check failed on them (gds/wires). The extraction
+now has a session of its own, and the nets in run 008's final DEF are
+the same as run 007's, line for line.
+
+``signoff run signoff/londrina_nsr.toml -j 15 -D work=build/r008 --out
+build/signoff/r008``::
+
+    PASS  electrical   13 of 13 items passed, 147 s
+    PASS  slack        36 of 36 items passed, 159 s
+    PASS  lvs          7 of 7 items passed, 269 s
+    OPEN  clocks       8 of 10 items passed, 460 s
+            fail slew/func/TT: 65.281 ps (at most 60), u_hist_fill.g_entry[2].entry_q[126]$_DFF_P_/CLK; 9 of 13501 pins over
+    PASS  drc          3 of 3 items passed, 590 s
+    OPEN  ir           0 of 2 items passed, 620 s
+            fail drop/VDD: 3.327 % (at most 3), 23.3 mV at u_conv_array.u_weights.u_macro (253.79, 34.56)
+            fail drop/VSS: 3.5434 % (at most 3), 24.8 mV at u_conv_array.u_weights.u_macro (253.79, 34.176)
