@@ -79,18 +79,30 @@ Sign-off of run 007
 ``signoff run signoff/londrina_nsr.toml -j 15 -D work=build/release
 --out build/signoff/release --record``::
 
-    PASS  electrical   13 of 16 items passed (3 failed: stale pending rows)
+    FAIL  electrical   13 of 16 items passed, 175 s
+            fail pending/slew/func/SS: nothing fails under the pending row londrina_nsr:electrical:slew/func/SS: remove the row
+            fail pending/slew/shift/SS: nothing fails under the pending row londrina_nsr:electrical:slew/shift/SS: remove the row
+            fail pending/port_buffers: nothing fails under the pending row londrina_nsr:electrical:port_buffers: remove the row
     FAIL  slack        33 of 36 items passed, 187 s
             fail setup/func/SS: -0.006488 ns (at least 0), u_resolve.tap_select_q[8]$_SDFFE_PP0P_/QN to u_resolve.u_kernel_sigmoid.seg_n_q[2]$_DFF_P_/D; 3 of 28052 endpoints miss, by 0.01387 ns in all
-            fail hold/func/FF: -0.003472 ns (at least 0), u_hist_fill.g_entry[2].entry_q[0]$_DFF_P_/QN to u_warp.u_bank0.u_macro/wd_in[0]; 12 of 28052 endpoints miss, by 0.01926 ns in all
+            fail hold/func/FF: -0.003472 ns (at least 0), u_hist_fill.g_entry[2].entry_q[0]$_DFF_P_/QN to u_warp.u_bank0.u_macro/wd_in[0]; 12 of 28052 endpoints miss, by 0.01926 ns in all [open: ...]
+            fail hold/shift/FF: -0.003472 ns (at least 0), u_hist_fill.g_entry[2].entry_q[0]$_DFF_P_/QN to u_warp.u_bank0.u_macro/wd_in[0]; 12 of 28052 endpoints miss, by 0.01926 ns in all [open: ...]
     OPEN  clocks       8 of 10 items passed, 536 s
-            fail slew/func/TT: 65.281 ps (at most 60), u_hist_fill.g_entry[2].entry_q[126]$_DFF_P_/CLK; 9 of 13501 pins over
+            fail slew/func/TT: 65.281 ps (at most 60), u_hist_fill.g_entry[2].entry_q[126]$_DFF_P_/CLK; 9 of 13501 pins over [open: ...]
+            fail slew/shift/TT: 65.281 ps (at most 60), u_hist_fill.g_entry[2].entry_q[126]$_DFF_P_/CLK; 9 of 13501 pins over [open: ...]
     OPEN  ir           0 of 2 items passed, 657 s
-            fail drop/VDD: 3.327 % (at most 3), 23.3 mV at u_conv_array.u_weights.u_macro (253.79, 34.56)
-            fail drop/VSS: 3.5434 % (at most 3), 24.8 mV at u_conv_array.u_weights.u_macro (253.79, 34.176)
-    FAIL  drc          3 of 5 items passed, 679 s   (2 failed: stale pending rows)
-    FAIL  rtl          7 of 10 items passed, 872 s  (3 failed: stale pending rows)
-    SIGNOFF FAIL londrina_nsr (not signed off): 22 passed; failed: rtl, drc, slack, electrical; open: ir, clocks
+            fail drop/VDD: 3.327 % (at most 3), 23.3 mV at u_conv_array.u_weights.u_macro (253.79, 34.56) [open: ...]
+            fail drop/VSS: 3.5434 % (at most 3), 24.8 mV at u_conv_array.u_weights.u_macro (253.79, 34.176) [open: ...]
+    FAIL  drc          3 of 5 items passed, 679 s
+            fail pending/rule/M8.S.1: nothing fails under the pending row londrina_nsr:drc:rule/M8.S.1: remove the row
+            fail pending/rule/V8.S.1-2: nothing fails under the pending row londrina_nsr:drc:rule/V8.S.1-2: remove the row
+    FAIL  rtl          7 of 10 items passed, 872 s
+            fail pending/outputs: nothing fails under the pending row londrina_nsr:rtl:outputs: remove the row
+            fail pending/registers: nothing fails under the pending row londrina_nsr:rtl:registers: remove the row
+            fail pending/macros: nothing fails under the pending row londrina_nsr:rtl:macros: remove the row
+    SIGNOFF FAIL londrina_nsr (not signed off): 22 passed; failed: rtl, drc, slack, electrical; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(pending annotations shortened to ``[open: ...]``)
 
 The rtl, drc and electrical failures are only pending rows of run 005
 whose items now pass: the rtl check proves the frozen RTL against this
@@ -109,7 +121,15 @@ end), which has no better test yet.
 the final netlist PASS for all eight chains (1,687 to 1,688 flip-flops),
 SLVT 10.7% PASS, stall register +23.1 ps PASS, clock tree FAIL (209.3 ps
 skew, 520.6 ps insertion, against the flow's own 50 and 350 ps). make
-signoff therefore exited non-zero, as it must.
+signoff therefore exited non-zero, as it must::
+
+    check_reset: PASS
+    check_scan: PASS, 13501 flip-flops on 8 chains of 1687 to 1688
+    check_slvt: PASS SLVT share 10.7% against at most 32%
+    check_stall: PASS stall register u_egress.ready_q$_DFF_P_ (of 1) worst setup slack 23.1 ps against at least 0 ps, func mode, SS
+    check_clock_tree: 13508 sinks, latency 311.3 to 520.6 ps (mean 405.7), SS with the late derate
+    check_clock_tree: FAIL skew 209.3 ps against at most 50 ps
+    check_clock_tree: FAIL insertion delay 520.6 ps against at most 350 ps
 
 Run 008: the routed ECO on run 007
 ----------------------------------
@@ -160,3 +180,36 @@ build/signoff/r008``::
     OPEN  ir           0 of 2 items passed, 620 s
             fail drop/VDD: 3.327 % (at most 3), 23.3 mV at u_conv_array.u_weights.u_macro (253.79, 34.56)
             fail drop/VSS: 3.5434 % (at most 3), 24.8 mV at u_conv_array.u_weights.u_macro (253.79, 34.176)
+    PASS  rtl          7 of 7 items passed, 784 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN londrina_nsr (not signed off): 27 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passes, among them bench, coverage, mutants, gatesim (22
+of 22 on the synthesized and final netlists), equiv, rtl, structure,
+crossings, placement, grid, macros, routing, lvs, power and the timing
+groups. ``make -f scripts/checks.mk checks`` on ``build/r008``: reset,
+scan shift on the final netlist (all eight chains), SLVT 10.7% and stall
+register +23.1 ps pass; the clock tree misses the flow's own skew and
+insertion targets as in run 007. The sign-off command's slacks, func
+mode: setup +1.0, +205.5 and +269.9 ps and hold +16.5, +7.6 and +3.0 ps
+at SS, TT and FF (the flow's own session read 1.3 ps at FF on a scan
+link that the sign-off modes time at 3.0 ps or more).
+
+Open after these runs
+---------------------
+
+- Clock-pin slew at TT: nine pins of one leaf net,
+  ``clknet_4_15__leaf_u_hist_fill.g_entry[2].entry_clk`` (9 flip-flops over
+  29 x 4 um, 75 um of routed wire), at up to 65.3 ps; the split stops at
+  40 um of half-perimeter and this net has 33.
+- Static drop at the weight SRAM, 3.33% and 3.54%. The drop fell by 2.3 and
+  2.8 times for 3.75 times the M9 width over the SRAM, so part of it lies
+  outside the straps (vias, M4 pins or the SRAM's current model); not
+  measured apart yet.
+- The clock tree's skew (209.3 ps) and insertion (520.6 ps) against the
+  flow's own 50 and 350 ps.
+- A new control mutant survivor, 111, without a better test yet.
+- ``make signoff`` with the routed ECO inside has not run end to end;
+  run 008 ran its new stage and the final stage by hand on a copy of run
+  007's build.

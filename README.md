@@ -105,7 +105,7 @@ by unit; `doc/images/placement.png` is run 003's placement.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Clock, setup | 1.0 GHz, SS, 5% derates, 30 ps uncertainty | WNS +1.0 ps at SS, +205.5 ps at TT, +269.9 ps at FF (func, extracted, `signoff` slack); run 007 before the ECO: -6.5 ps at SS on 3 endpoints | runs 007, 008 | met |
-| Hold | at SS, TT and FF | +16.5 ps at SS, +1.3 ps at FF; run 007 before the ECO: -3.5 ps at FF on 12 endpoints | runs 007, 008 | met |
+| Hold | at SS, TT and FF | +16.5 ps at SS, +7.6 ps at TT, +3.0 ps at FF (func and shift, `signoff` slack); run 007 before the ECO: -3.5 ps at FF on 12 endpoints | runs 007, 008 | met |
 | Clock-pin slew | at most 60 ps at TT | 65.3 ps, 9 of 13,501 pins over, all on one leaf net (`signoff` clocks); 79.7 ps on 28 pins in run 005 | runs 007, 008 | open |
 | Port registers at the mean arrival | within 20 ps at SS after the tree (flow's own target) | -17.1 to +19.1 ps of 409.9 ps (1,167 flip-flops) | run 007 | met |
 | Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | 520.6 ps insertion, 209.3 ps skew, extracted (`make check-clock-tree`) | run 007 | missed |
