@@ -31,9 +31,11 @@ export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
 # moves the gate: the 2 um halo and a half micron more. The stages erase
 # MACRO_ROWS_HALO_X, so it has a name of its own.
 export NSR_SRAM_GATE_GAP = 2.5
-# Leaf clock nets wider than 40 um (half-perimeter) split behind buffers
-# of the tree's own kind (flow/clock_split.tcl)
-export NSR_CLOCK_LEAF_UM = 40
+# Leaf clock nets wider than 30 um (half-perimeter) split behind buffers
+# of the tree's own kind (flow/clock_split.tcl). At 40 um, runs 007 and
+# 008 kept one leaf net of 33 um (9 flip-flops, 75 um of routed wire) at
+# 65.3 ps of clock-pin slew at TT, against 60.
+export NSR_CLOCK_LEAF_UM = 30
 export NSR_CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 # Registers on port paths within 20 ps of the mean clock arrival at SS
 export NSR_PORT_CLOCK_PS = 20

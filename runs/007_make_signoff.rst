@@ -194,7 +194,7 @@ register +23.1 ps pass; the clock tree misses the flow's own skew and
 insertion targets as in run 007. The sign-off command's slacks, func
 mode: setup +1.0, +205.5 and +269.9 ps and hold +16.5, +7.6 and +3.0 ps
 at SS, TT and FF (the flow's own session read 1.3 ps at FF on a scan
-link that the sign-off modes time at 3.0 ps or more).
+link; the command's worst hold in either mode is 3.0 ps).
 
 Open after these runs
 ---------------------
@@ -203,10 +203,14 @@ Open after these runs
   ``clknet_4_15__leaf_u_hist_fill.g_entry[2].entry_clk`` (9 flip-flops over
   29 x 4 um, 75 um of routed wire), at up to 65.3 ps; the split stops at
   40 um of half-perimeter and this net has 33.
-- Static drop at the weight SRAM, 3.33% and 3.54%. The drop fell by 2.3 and
-  2.8 times for 3.75 times the M9 width over the SRAM, so part of it lies
-  outside the straps (vias, M4 pins or the SRAM's current model); not
-  measured apart yet.
+- Static drop at the weight SRAM, 3.33% and 3.54%. The command's current
+  file (``ir/VSS.current.csv`` of run 008) shows where: the VSS straps
+  over the line buffer 1 and weight SRAM column carry the current north,
+  from about 0.02 mA at y = 25 um to 2.3 mA each at y = 46 um and 5.1 mA
+  each at the north edge, while their southern half carries under 0.4 mA.
+  Along 58 um of 2.0 um M9 (0.2 ohm per um) that is the drop; more M9
+  width over that column, or a path for the weight SRAM's current to the
+  south edge, is the next step.
 - The clock tree's skew (209.3 ps) and insertion (520.6 ps) against the
   flow's own 50 and 350 ps.
 - A new control mutant survivor, 111, without a better test yet.
