@@ -218,3 +218,61 @@ Open after these runs
 - ``make signoff`` with the routed ECO inside has not run end to end;
   run 008 ran its new stage and the final stage by hand on a copy of run
   007's build.
+
+Run 009: make signoff with the routed ECO and the 30 um split
+-------------------------------------------------------------
+
+``make signoff FLOW_CPUS=0-13 FLOW_THREADS=14 JOBS=14`` in a fresh clone of
+``133d0c5``: the flow of run 007 with the leaf clock split from 30 um
+(187 nets, 440 buffers) and the routed ECO inside ``route-build``. It ran
+end to end in 155 minutes. After the tree: SS setup +8.2 ps, FF hold +3.2
+ps; after global route SS setup +0.2 ps, FF hold +4.9 ps; detailed route 0
+markers. The ECO, in the build, with 55 flavour swaps::
+
+    [INFO FLW-0970] slow setup worst slack -0.3 ps before the ECO
+    [INFO FLW-0970] slow hold worst slack 10.1 ps before the ECO
+    [INFO FLW-0970] fast setup worst slack 267.3 ps before the ECO
+    [INFO FLW-0970] fast hold worst slack -4.6 ps before the ECO
+    [INFO FLW-0970] slow setup worst slack 14.0 ps after the ECO
+    [INFO FLW-0970] slow hold worst slack 15.5 ps after the ECO
+    [INFO FLW-0970] fast setup worst slack 267.3 ps after the ECO
+    [INFO FLW-0970] fast hold worst slack 3.1 ps after the ECO
+    [INFO FLW-0974] Wrote 5_route.odb after 55 flavour swaps.
+
+``signoff run`` inside make signoff (no ``--record``)::
+
+    FAIL  electrical   7 of 13 items passed, 152 s
+            fail slew/func/SS: 45 pins over; worst _74929_/B 0.3379 ns (at most 0.32), _74930_/A2 0.3378 ns (at most 0.32)
+            fail slew/func/TT: 44 pins over; worst _74929_/B 0.3351 ns (at most 0.32), _74930_/A2 0.3351 ns (at most 0.32)
+            fail slew/func/FF: 46 pins over; worst _74929_/B 0.3498 ns (at most 0.32), _74930_/A2 0.3497 ns (at most 0.32)
+            fail slew/shift/SS: 45 pins over; worst _74929_/B 0.3379 ns (at most 0.32), _74930_/A2 0.3378 ns (at most 0.32)
+            fail slew/shift/TT: 44 pins over; worst _74929_/B 0.3351 ns (at most 0.32), _74930_/A2 0.3351 ns (at most 0.32)
+            fail slew/shift/FF: 46 pins over; worst _74929_/B 0.3498 ns (at most 0.32), _74930_/A2 0.3497 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  lvs          7 of 7 items passed, 282 s
+    FAIL  clocks       9 of 12 items passed, 484 s
+            fail port_skew/func/SS/clk: 0.051112 ns (at most 0.05), u_egress.skid_count_q[0]$_SDFFE_PP0P_/CLK at 0.4323, mean 0.3812; 1 of 1161 port registers over
+            fail pending/slew/func/TT: nothing fails under the pending row londrina_nsr:clocks:slew/func/TT: remove the row
+            fail pending/slew/shift/TT: nothing fails under the pending row londrina_nsr:clocks:slew/shift/TT: remove the row
+    OPEN  ir           0 of 2 items passed, 526 s
+            fail drop/VDD: 3.3287 % (at most 3), 23.3 mV at u_conv_array.u_weights.u_macro (253.79, 34.56) [open: ...]
+            fail drop/VSS: 3.5423 % (at most 3), 24.8 mV at u_conv_array.u_weights.u_macro (253.79, 34.176) [open: ...]
+    PASS  drc          3 of 3 items passed, 642 s
+    PASS  rtl          7 of 7 items passed, 809 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.013955, recorded as -0.006488 (within 0.02)
+    SIGNOFF FAIL londrina_nsr (not signed off): 25 passed; failed: clocks, electrical, record; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(pending annotations shortened to ``[open: ...]``)
+
+The clock-pin slew at TT now passes (55.1 ps at worst). Three new misses:
+one port register 1.1 ps over the 50 ps port skew
+(``u_egress.skid_count_q[0]``); 44 to 46 pins over the 0.32 ns slew limit,
+all loads of one net (``net5905``, 112 loads on a BUFx10), which the ECO
+does not look at; and the record check, whose setup figure moved by 20.4
+ps from run 007's (-6.5 to +14.0 ps). ``signoff run --only slack --record``
+on the same build then renewed the setup and hold figures in
+``runs/signoff.csv``. The static drop is unchanged (3.33% and 3.54%).
+Power 57.5 mW, 61,760 placed cells, 56.0% utilization. make checks: reset
+and scan shift (8 chains) PASS, SLVT 10.6% PASS, stall register +29.2 ps
+PASS, clock tree FAIL (217.6 ps skew, 537.4 ps insertion).

@@ -14,3 +14,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007,5_1_grt,0.2,0.0,5.0,0,,
 007,6_final_signoff,-6.5,-13.9,-3.5,0,0,10170
 008,6_final_signoff,1.0,0.0,1.3,0,0,
+009,4_1_cts,8.2,0.0,3.2,,,
+009,5_1_grt,0.2,0.0,4.9,0,,
+009,6_final_signoff,14.0,0.0,3.1,0,0,

@@ -88,12 +88,17 @@ at SS, TT and FF) and `make checks`, in 146 minutes on 14 threads. Run 008
 is run 007's routed database after the routed ECO (`make -f
 flow/backend_flow.mk route-eco route-final`, threshold-voltage swaps of 70
 cells), with the whole `signoff run` again; `make signoff` now runs that
-ECO between the detailed route and the final stage, and has not yet been
-run end to end with it. Run 008 ended SIGNOFF OPEN: every check passes but
-the two in `signoff/pending`, the clock-pin slew at TT (65.3 ps on nine
-pins of one leaf net, against 60) and the static drop at the weight SRAM
-(3.33% VDD, 3.54% VSS, against 3%); the project's own clock-tree check
-misses its skew and insertion targets.
+ECO between the detailed route and the final stage. Run 008 ended SIGNOFF
+OPEN: every check passes but the two in `signoff/pending` at the time, the
+clock-pin slew at TT (65.3 ps on nine pins of one leaf net, against 60)
+and the static drop at the weight SRAM (3.33% VDD, 3.54% VSS, against
+3%). Run 009 is `make signoff` with the ECO inside and the leaf clock
+split from 30 um, from a clean clone of `133d0c5` (155 minutes): the
+clock-pin slew passes there (55.1 ps), and it ended SIGNOFF FAIL on one
+port register 1.1 ps over the port skew, 46 loads of one net over the
+slew limit, the drop, and the record figure of setup slack, which moved
+by 20 ps (renewed since with `--record`). The project's own clock-tree
+check misses its skew and insertion targets in every run.
 
 ![Routed layout of run 008](doc/images/layout.png)
 
@@ -106,7 +111,9 @@ by unit; `doc/images/placement.png` is run 003's placement.
 |---|---|---|---|---|
 | Clock, setup | 1.0 GHz, SS, 5% derates, 30 ps uncertainty | WNS +1.0 ps at SS, +205.5 ps at TT, +269.9 ps at FF (func, extracted, `signoff` slack); run 007 before the ECO: -6.5 ps at SS on 3 endpoints | runs 007, 008 | met |
 | Hold | at SS, TT and FF | +16.5 ps at SS, +7.6 ps at TT, +3.0 ps at FF (func and shift, `signoff` slack); run 007 before the ECO: -3.5 ps at FF on 12 endpoints | runs 007, 008 | met |
-| Clock-pin slew | at most 60 ps at TT | 65.3 ps, 9 of 13,501 pins over, all on one leaf net (`signoff` clocks); 79.7 ps on 28 pins in run 005 | runs 007, 008 | open |
+| Clock-pin slew | at most 60 ps at TT | 55.1 ps with the split from 30 um; 65.3 ps on 9 pins of one leaf net with the split from 40 um; 79.7 ps on 28 pins in run 005 (`signoff` clocks) | runs 009; 007, 008 | met in run 009 |
+| Port skew | port registers within 50 ps of the mean arrival | 51.1 ps at `u_egress.skid_count_q[0]`, 1 of 1,161 (`signoff` clocks) | run 009 | open |
+| Slew | the libraries' 0.32 ns | 46 loads of `net5905` (112 loads, one BUFx10) at up to 0.35 ns; none over in runs 007 and 008 (`signoff` electrical) | run 009 | open |
 | Port registers at the mean arrival | within 20 ps at SS after the tree (flow's own target) | -17.1 to +19.1 ps of 409.9 ps (1,167 flip-flops) | run 007 | met |
 | Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | 520.6 ps insertion, 209.3 ps skew, extracted (`make check-clock-tree`) | run 007 | missed |
 | Stall register setup slack | reported | +23.1 ps, extracted (`make check-stall`) | run 007 | recorded |
@@ -127,10 +134,10 @@ by unit; `doc/images/placement.png` is run 003's placement.
 | LVS | every pin on its net | pass (7 of 7; metal and vias traced, as the kit has no LVS deck) | runs 007, 008 | met |
 | Antennas | clean | the kit has no antenna rules (N/A) | run 008 | N/A |
 
-`runs/signoff.csv` holds run 007's main figures, written by `signoff run
+`runs/signoff.csv` holds run 007's main figures, with setup and hold renewed from run 009 by `signoff run --only slack`, written by `signoff run
 --record`; the `record` check compares later runs with it.
 
-Known weaknesses: the clock-pin slew and the drop at the weight SRAM stand
-in `signoff/pending` with their causes; the tree builder leaves 209 ps of
-skew between gated and free branches; `make signoff` with the routed ECO
-in it has run only stage by stage (runs 007 and 008).
+Known weaknesses: the port skew, the slew of `net5905` and the drop at the
+weight SRAM stand in `signoff/pending` with their causes; the routed ECO
+swaps flavours for timing only and repairs no slew; the tree builder
+leaves 209 to 218 ps of skew between gated and free branches.
