@@ -203,7 +203,7 @@ Open after these runs
   ``clknet_4_15__leaf_u_hist_fill.g_entry[2].entry_clk`` (9 flip-flops over
   29 x 4 um, 75 um of routed wire), at up to 65.3 ps; the split stopped
   at 40 um of half-perimeter and this net has 33. The flow now splits from
-  30 um (``NSR_CLOCK_LEAF_UM``), which no finished run has used yet.
+  30 um (``NSR_CLOCK_LEAF_UM``), as in run 009 below.
 - Static drop at the weight SRAM, 3.33% and 3.54%. The command's current
   file (``ir/VSS.current.csv`` of run 008) shows where: the VSS straps
   over the line buffer 1 and weight SRAM column carry the current north,
