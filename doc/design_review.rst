@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time later from the requirements
 and the plan alone. Each finding below gives the case that failed, its
 severity, the fix, and the bench run or assertion that covers it. Run names
-are the bench's ``+test=`` names. The second review's cases 4 and 5 (R4
-and R5) carry no recorded severity.
+are the bench's ``+test=`` names. Severity measures what the case does to
+the output if it is not handled: high where the block sends wrong pixels
+in ordinary operation or stops, medium where it does so only under a
+narrower condition of use, low where no output changes.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +142,9 @@ and R5) carry no recorded severity.
      - Rows above the top and below the bottom of the frame: layer one
        and the 3x3 filter need rows ``-1`` and ``H``, and a warp with
        vertical motion reaches history rows above 0 or below ``2H - 1``.
-     - not recorded
+       Unhandled, the first and last rows of every tile read rows that do
+       not exist, so every frame has wrong pixels at its top and bottom.
+     - high
      - ``rowc`` repeats the edge row in layer one and the filter, and the
        warp clamps ``py`` to 0..``32H - 17``, a bound set by the frame and
        not by the rows received.
@@ -149,8 +153,11 @@ and R5) carry no recorded severity.
        and minus 112 and 300 on the first and last rows
    * - R5
      - A reset in the middle of an ingress packet, with the parser
-       inside the packet.
-     - not recorded
+       inside the packet. Unhandled, the parser takes the next
+       tile-start packet's beats as payload, so the tiles after the reset
+       are misread and the block can wait for a packet end that never
+       comes.
+     - high
      - The parser's state and the input buffer are control state and are
        reset. Beats accepted before the reset reaches the ingress are
        discarded, and the sources restart with a tile-start packet.

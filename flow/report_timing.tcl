@@ -15,13 +15,25 @@ estimate_parasitics -placement
 
 set report $::env(FLOW_REPORT)
 set handle [open $report w]
+# A check that sources this file for the stall register, and then times
+# the database on its own parasitics, sets ::nsr_report_quiet: the summary
+# below then goes to the report alone, marked as an estimate that the
+# check does not judge.
+if {![info exists ::nsr_report_quiet]} {
+  set ::nsr_report_quiet 0
+}
 proc note {line} {
   upvar handle handle
-  puts $line
+  if {!$::nsr_report_quiet} {
+    puts $line
+  }
   puts $handle $line
 }
 
 # Summary in ps
+if {$::nsr_report_quiet} {
+  puts $handle "# Placement-parasitics estimate, written before the check reads its own parasitics; the check does not judge these figures."
+}
 note "design [file tail $::env(FLOW_ODB)], mode func, corner SS, placement parasitics"
 note [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 note [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
@@ -61,4 +73,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -uniqu
   -fields {fanout cap slew input_pin} -digits 1 >> $report
 report_checks -path_delay max -group_path_count 200 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-puts "wrote $report"
+if {!$::nsr_report_quiet} {
+  puts "wrote $report"
+}

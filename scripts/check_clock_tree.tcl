@@ -16,6 +16,9 @@ if {![regexp {^[4-6]_} [file tail $odb]]} {
 set ::clock_tree_built 1
 set ::env(FLOW_ODB) $odb
 set ::env(FLOW_REPORT) $::env(CHECK_REPORT)
+# Print only what the check judges: the report's placement summary goes to
+# its file alone
+set ::nsr_report_quiet 1
 source $::env(NSR_ROOT)/flow/report_timing.tcl
 source $::env(NSR_ROOT)/scripts/check_parasitics.tcl
 puts "check_clock_tree: parasitics $parasitics"

@@ -12,6 +12,9 @@ set ::clock_tree_built [regexp {^[4-6]_} [file tail $odb]]
 puts "check_stall: $odb, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clock"
 set ::env(FLOW_ODB) $odb
 set ::env(FLOW_REPORT) $::env(CHECK_REPORT)
+# Print only what the check judges: the report's placement summary goes to
+# its file alone
+set ::nsr_report_quiet 1
 source $::env(NSR_ROOT)/flow/report_timing.tcl
 
 # Read the stall registers that the report found
