@@ -10,9 +10,10 @@ west edges have no pins, so you can abut the tiles.
 
 The figures in these notes come from run 011, the routed build from
 ``make signoff`` at commit ``9e9dc42``, and from ``make handoff`` on that
-build. The sign-off command passed on it. The project's own clock-tree
-check misses its skew and insertion targets, which ``signoff/pending``
-lists.
+build, and from run 012, which rebuilt the same layout with the same
+figures and wrote the views of release 1.0.1. The sign-off command passed
+on both. The project's own clock-tree check misses its skew and insertion
+targets, which ``signoff/pending`` lists.
 
 Views
 -----
@@ -36,7 +37,8 @@ routed database that ``make signoff`` leaves in ``build/release``:
    * - ``londrina_nsr_ss.spef``, ``londrina_nsr_ff.spef``
      - the extracted parasitics at each corner
    * - ``londrina_nsr_func.sdc``, ``londrina_nsr_shift.sdc``
-     - the constraints of both modes, with the port budgets
+     - the constraints of both modes in standard SDC, with the port
+       budgets counted from a named register clock pin
    * - ``pin_order.cfg``
      - the pin order that the flow places the pins from
 
@@ -49,11 +51,22 @@ the constraints (10% on the SRAMs) but no clock uncertainty, so only the
 uncertainty of your own constraints applies at the pins. The supply
 netlist leaves out taps, fillers and decaps, as the final netlist does.
 
-The mode constraints are the macro's own sign-off constraints. They time
-the macro's netlist with its SPEF, and they take the reference of the port
-budgets from that layout (``at_mean_arrival`` of the sign-off command's
-``sdc.tcl``), so they serve for flat timing. At the chip level the models
-stand for the macro.
+The two SDC views are the macro's sign-off constraints written out in
+standard SDC. Use them to time the macro's netlist with its SPEF, on its
+own or flat inside the chip, at SS and FF. Each names the clock,
+uncertainties, derates, driving cells, loads and every port budget as the
+sign-off reads them, and sources no file. The project's constraints count
+the budgets from the mean clock arrival through a helper of the sign-off
+command; the views count them instead from the clock arrival at one named
+register (``-reference_pin``), the register whose early and late arrivals
+lie nearest those of the registers that the sign-off counts from at SS and
+at FF. The header of each view gives that register and the mean arrival at
+both corners. On run 012's views the register lies within 0.7 ps of
+them, and the port slacks within 0.7 ps of the project's constraints
+(``make check-dropin``). The reference holds only for the build that
+wrote the view, since the clock tree moves it. At the chip level the
+timing models stand for the macro, and the budgets below give what your
+side must meet.
 
 Outline and placement
 ---------------------
@@ -314,8 +327,8 @@ and the views go to its ``handoff`` folder. ``FLOW_CPUS`` is the CPU list
 for ``taskset``. Each view is one OpenROAD session on the routed
 ``6_final.odb``: ``flow/handoff_lef.tcl``, ``flow/handoff_spef.tcl``,
 ``flow/handoff_liberty.tcl`` (once for each corner) and
-``flow/handoff_netlist.tcl``. The GDS, the final netlist, the mode
-constraints and the pin order are copied. The logs are in
+``flow/handoff_netlist.tcl``, and ``flow/handoff_sdc.tcl`` once for each
+mode. The GDS, the final netlist and the pin order are copied. The logs are in
 ``handoff/logs``, and each corner's clock figures in
 ``handoff/clock_ss.txt`` and ``handoff/clock_ff.txt``. On run 011's build
 the views took 4 minutes on one core, most of it in the two timing models.
@@ -327,7 +340,16 @@ interface specification gives it, on M7 or below and away from the short
 edges, in the order and at the positions of the pin-order file. The LEF,
 both models and both netlists must have the same ports, with the same
 directions and widths as the interface specification. Both supply pins
-must be M9 straps from edge to edge, and M1 to M7 must be obstructed. The
-check fails on any view that it cannot find or read. ``make
+must be M9 straps from edge to edge, and M1 to M7 must be obstructed.
+Neither SDC view may source a file or call a helper, and every budget must
+have a reference pin. Each view is then read in a fresh OpenROAD session
+with only the netlist, its SPEF and the kit's and SRAMs' Liberty (and LEF,
+which OpenROAD needs to link a netlist), in each mode at SS and FF, and
+the worst setup and hold slacks of the paths from the inputs and to the
+outputs must lie within 1 ps of the same paths under the project's own
+constraints (``scripts/check_dropin_sdc.tcl``). The check fails on any
+view that it cannot find or read, and on any session that fails. ``make
 check-dropin-bad`` shows it failing on a LEF with ``in_valid`` moved to
-the west edge and on an FF model without ``out_ready``.
+the west edge, on an FF model without ``out_ready``, on a functional view
+that sources ``sdc.tcl``, and on a shift view whose budgets lost their
+reference pin.

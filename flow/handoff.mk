@@ -58,9 +58,15 @@ $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_DIR)/views_func.sdc $(NS
 		HANDOFF_CLOCK_REPORT=$(HANDOFF_DIR)/clock_$*.txt HANDOFF_LIB=$@ \
 		$(HANDOFF_OPENROAD) flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/liberty_$*.log
 
-# Constraints of both modes, as sign-off reads them, and the pin order
-$(HANDOFF_VIEW)_%.sdc: $(NSR_ROOT)/constraints/londrina_nsr_%.sdc | $(HANDOFF_DIR)
-	cp $< $@
+# Constraints of both modes as sign-off reads them, written out to stand
+# alone: each port budget names the register that its reference resolved
+# to (flow/handoff_sdc.tcl)
+$(HANDOFF_VIEW)_%.sdc: $(NSR_ROOT)/constraints/londrina_nsr_%.sdc $(HANDOFF_VIEW)_ss.spef $(HANDOFF_VIEW)_ff.spef \
+		$(NSR_ROOT)/flow/handoff_sdc.tcl
+	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_SPEF="$(HANDOFF_VIEW)_ss.spef $(HANDOFF_VIEW)_ff.spef" HANDOFF_SDC_VIEW=$@ \
+		$(HANDOFF_OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
+
+# The pin order
 
 $(HANDOFF_DIR)/pin_order.cfg: $(NSR_ROOT)/flow/pin_order.cfg | $(HANDOFF_DIR)
 	cp $< $@

@@ -6,18 +6,8 @@ set corner $::env(HANDOFF_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
-# Take the oldest file of each library, as the platform's corner lists do.
-# FF also has a newer SIMPLE RVT file, which the flow does not read.
-set families {}
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*]] {
-  regexp {^(.*)_nldm_} [file tail $lib] -> family
-  if {[dict exists $families $family]} continue
-  dict set families $family 1
-  read_liberty $lib
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-  read_liberty $platform/lib/NLDM/$sram.lib
-}
+source $::env(NSR_ROOT)/flow/corner_liberty.tcl
+nsr_read_corner_liberty $corner
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 puts "handoff_liberty: $corner, [file tail $::env(HANDOFF_ODB)] with [file tail $::env(HANDOFF_SPEF)]"

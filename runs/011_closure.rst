@@ -283,3 +283,131 @@ build, once, took 18 minutes::
 
 The command does not judge the project's own checks, so this verdict
 leaves out the clock-tree targets, which stay open.
+
+Worst paths
+-----------
+
+The five worst setup paths at SS and hold paths at FF of the functional
+mode, from the sign-off command's reports (``timing/func/SS/setup.rpt``
+and ``timing/func/FF/hold.rpt``) of run 012, the rebuild of this layout,
+which gave every figure of this run (``runs/012_release_1_0_1.rst``).
+``scripts/worst_paths.tcl`` timed each path again on that build with the
+project's constraints and split its delay, and it fails when a slack
+differs from the report's by more than 0.5 ps. Its output is in
+``runs/012_worst_setup_SS.txt`` and ``runs/012_worst_hold_FF.txt``. Depth counts the cells
+after the launching register; cell delay includes its clock-to-output
+arc. Times in ps.
+
+.. list-table:: Setup, SS
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack
+     - Depth
+     - Cell
+     - Wire
+     - Launch clock
+     - Capture clock
+   * - ``u_resolve.tap_select_q[3]``
+     - ``u_resolve.u_kernel_sigmoid.seg_base_q[6]``
+     - 2.9
+     - 20
+     - 767.6
+     - 65.7
+     - 471.5
+     - 349.8
+   * - ``u_resolve.tap_select_q[3]``
+     - ``u_resolve.u_kernel_sigmoid.seg_base_q[5]``
+     - 4.8
+     - 20
+     - 764.1
+     - 65.8
+     - 471.5
+     - 348.8
+   * - ``u_resolve.tap_select_q[3]``
+     - ``u_resolve.u_kernel_sigmoid.seg_base_q[0]``
+     - 5.5
+     - 21
+     - 782.5
+     - 52.5
+     - 471.5
+     - 349.2
+   * - ``u_resolve.tap_select_q[3]``
+     - ``u_resolve.u_kernel_sigmoid.seg_base_q[4]``
+     - 6.1
+     - 21
+     - 780.9
+     - 52.8
+     - 471.5
+     - 348.8
+   * - ``u_resolve.tap_select_q[3]``
+     - ``u_resolve.u_kernel_sigmoid.seg_base_q[2]``
+     - 7.1
+     - 21
+     - 781.7
+     - 51.8
+     - 471.5
+     - 349.1
+
+All five are the kernel sigmoid's segment select, 20 to 21 cells deep,
+and the clock takes 122 ps of their cycle: the launching register hangs
+below ``u_resolve.u_control_gate``, the latest branch of the tree, and the
+capturing registers below the sigmoid's select gate, 122 ps earlier.
+
+.. list-table:: Hold, FF
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack
+     - Depth
+     - Cell
+     - Wire
+     - Launch clock
+     - Capture clock
+   * - ``u_hist_fill.g_entry[3].entry_q[21]``
+     - ``u_warp.u_bank0.u_macro`` (SRAM)
+     - 2.9
+     - 2
+     - 59.7
+     - 1.4
+     - 204.4
+     - 221.9
+   * - ``u_resolve.g_lane[5].results_q[30]``
+     - ``u_resolve.g_lane[3].results_q[30]``
+     - 3.1
+     - 0
+     - 28.8
+     - 0.1
+     - 213.0
+     - 248.2
+   * - ``u_conv_array.g_lane[5].u_lane.result[50]``
+     - ``u_resolve.g_lane[5].results_q[50]``
+     - 3.1
+     - 1
+     - 37.4
+     - 0.4
+     - 217.7
+     - 246.8
+   * - ``u_hist_fill.g_entry[1].entry_q[29]``
+     - ``u_warp.u_bank0.u_macro`` (SRAM)
+     - 3.1
+     - 2
+     - 57.7
+     - 1.5
+     - 206.5
+     - 221.9
+   * - ``u_warp.horizontal_fy[3]``
+     - ``u_resolve.g_entry[3].color_q[19]``
+     - 3.1
+     - 0
+     - 36.7
+     - 0.7
+     - 197.3
+     - 228.1
+
+Each is a path of at most two cells whose capturing clock arrives 17 to
+35 ps after its launching clock. Hold repair and the routed ECO stop once
+such a path has its 3 to 5 ps of margin, so the worst hold slack sits at
+that margin rather than at a structural limit.

@@ -28,3 +28,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011,5_1_grt,-3.4,-3.4,4.1,0,,
 011,5_4_eco,2.9,0.0,2.9,,0,
 011,6_final_signoff,2.9,0.0,2.9,0,0,10177
+012,6_final_signoff,2.9,0.0,2.9,0,0,10177

@@ -1,14 +1,22 @@
 """Drop-in check of the hand-off views."""
 
 import argparse
+import os
 import re
+import shutil
 import struct
+import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 DESIGN = "londrina_nsr"
 EDGES = ("north", "south")
 TOLERANCE_UM = 0.0005
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+SLACK_TOLERANCE_PS = 1.0
+SLACKS = ("setup_in", "setup_out", "hold_in", "hold_out")
 
 
 class ViewError(Exception):
@@ -427,6 +435,96 @@ def check_lef(check, lef, outline, site, site_size, interface, order):
             if pin.get("use") not in ("POWER", "GROUND")}
 
 
+# SDC views: stand alone, and timed as the project's constraints time them
+
+HELPER_WORDS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival::\w+)\b")
+
+
+def check_sdc_text(check, path):
+    """A view may source no file and call none of the sign-off command's helpers."""
+    text = read_text(path)
+    commands = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+    sourced = [line.strip() for line in text.splitlines()
+               if re.match(r"^\s*(source|package\s+require|load)\b", line)]
+    check.expect(not sourced, f"{path.name} sources an outside file: {sourced[:2]}")
+    helpers = sorted(set(HELPER_WORDS.findall(commands)))
+    check.expect(not helpers, f"{path.name} calls helpers that standard SDC lacks: {helpers}")
+    references = len(re.findall(r"-reference_pin\b", commands))
+    check.expect(references > 0, f"{path.name} gives no port budget a reference pin")
+    return references
+
+
+def time_sdc(script, netlist, spef, corner, sdc, project, log):
+    """The four port-path slacks in ps from one fresh OpenROAD session, or an error text."""
+    environment = dict(os.environ, NSR_ROOT=str(Path(__file__).resolve().parents[1]), DROPIN_CORNER=corner, DROPIN_NETLIST=str(netlist), DROPIN_SPEF=str(spef),
+                       DROPIN_SDC=str(sdc), DROPIN_PROJECT="1" if project else "0")
+    command = ["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit", str(script)]
+    try:
+        result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return f"openroad did not run: {error}"
+    log.write_text(result.stdout + result.stderr)
+    errors = [line for line in (result.stdout + result.stderr).splitlines()
+              if re.match(r"^\s*(\[ERROR|Error|ERROR)", line) or "dropin_sdc: FAIL" in line]
+    lines = [line for line in result.stdout.splitlines() if line.startswith("dropin_sdc: RESULT ")]
+    if result.returncode != 0 or errors or len(lines) != 1:
+        return f"exit {result.returncode}, {errors[:2] or 'no RESULT line'} (log {log})"
+    words = lines[0].split()[4:]
+    figures = {}
+    for index in range(0, len(words), 4):
+        name, slack, start, end = words[index:index + 4]
+        figures[name] = (float(slack), start, end)
+    if sorted(figures) != sorted(SLACKS):
+        return f"cannot read '{lines[0]}' (log {log})"
+    return figures
+
+
+def check_sdc_views(check, views, arguments):
+    for mode in MODES:
+        references = check_sdc_text(check, views / f"{DESIGN}_{mode}.sdc")
+        progress(f"SDC {mode}: {references} budgets with a reference pin, no file sourced, no helper called")
+    if shutil.which("openroad") is None:
+        raise ViewError("openroad is not on PATH, so the SDC views cannot be timed")
+    if not os.environ.get("FLOW_HOME"):
+        raise ViewError("FLOW_HOME is not set, so the kit's Liberty cannot be found")
+    netlist = views / f"{DESIGN}.v"
+    read_text(netlist)
+    logs = arguments.work
+    logs.mkdir(parents=True, exist_ok=True)
+    jobs = []
+    for mode in MODES:
+        for corner in CORNERS:
+            spef = views / f"{DESIGN}_{corner.lower()}.spef"
+            for label, sdc, project in (("view", views / f"{DESIGN}_{mode}.sdc", False),
+                                        ("project", arguments.constraints / f"{DESIGN}_{mode}.sdc", True)):
+                log = logs / f"sdc_{mode}_{corner.lower()}_{label}.log"
+                jobs.append(((mode, corner, label),
+                             (arguments.sdc_script.resolve(), netlist.resolve(), spef.resolve(), corner,
+                              sdc.resolve(), project, log)))
+    progress(f"timing {len(jobs)} sessions, {arguments.jobs} at a time: each mode at SS and FF, "
+             f"the view and the project's constraints, on {netlist.name} and its SPEF")
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = dict(zip([key for key, _ in jobs], pool.map(lambda job: time_sdc(*job[1]), jobs)))
+    for mode in MODES:
+        for corner in CORNERS:
+            view = results[(mode, corner, "view")]
+            project = results[(mode, corner, "project")]
+            if not check.expect(isinstance(view, dict), f"SDC {mode} {corner}: the view: {view}"):
+                continue
+            if not check.expect(isinstance(project, dict), f"SDC {mode} {corner}: the project's constraints: {project}"):
+                continue
+            worst = 0.0
+            for name in SLACKS:
+                difference = view[name][0] - project[name][0]
+                worst = max(worst, abs(difference))
+                check.expect(abs(difference) <= SLACK_TOLERANCE_PS,
+                             f"SDC {mode} {corner} {name}: the view gives {view[name][0]:.3f} ps "
+                             f"({view[name][1]} to {view[name][2]}), the project's constraints "
+                             f"{project[name][0]:.3f} ps, {difference:+.3f} ps apart")
+            progress(f"SDC {mode} {corner}: " + ", ".join(f"{name} {view[name][0]:.1f} ps" for name in SLACKS)
+                     + f"; at most {worst:.3f} ps from the project's constraints")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path, help="hand-off folder")
@@ -435,6 +533,11 @@ def main():
     parser.add_argument("--pin-order", type=Path, default=Path("flow/pin_order.cfg"))
     parser.add_argument("--site-lef", type=Path, required=True, help="the kit's cell LEF with the row site")
     parser.add_argument("--site", default="asap7sc7p5t")
+    parser.add_argument("--constraints", type=Path, default=Path("constraints"),
+                        help="folder of the project's constraints of both modes")
+    parser.add_argument("--sdc-script", type=Path, default=Path("scripts/check_dropin_sdc.tcl"))
+    parser.add_argument("--work", type=Path, default=Path("build/checks/dropin"), help="folder for session logs")
+    parser.add_argument("--jobs", type=int, default=4, help="OpenROAD sessions at a time")
     arguments = parser.parse_args()
 
     check = Check()
@@ -478,6 +581,8 @@ def main():
         for name in ("VDD", "VSS"):
             check.expect(supplied.pop(name, None) == ("inout", 1), f"supply netlist has no inout port {name}")
         compare_ports(check, reference, "supply netlist", supplied)
+
+        check_sdc_views(check, views, arguments)
     except (ViewError, OSError, UnicodeDecodeError) as error:
         progress(f"FAIL {error}")
         return 1

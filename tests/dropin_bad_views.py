@@ -47,3 +47,22 @@ for index in range(start.end() - 1, len(liberty)):
         break
 copy_views("port_missing_from_ff", f"{DESIGN}_ff.lib").write_text(liberty[:start.start()] + liberty[index + 1:])
 print(f"dropin_bad_views: {DROPPED_PORT} removed from the FF model")
+
+# A functional view that sources an outside file: the project's own
+# constraints, which source the sign-off command's helper by its install
+# path, as release 1.0's view did
+project = Path(__file__).resolve().parents[1] / "constraints" / f"{DESIGN}_func.sdc"
+text = project.read_text()
+if not re.search(r"^source ", text, re.M):
+    sys.exit(f"dropin_bad_views: {project} sources no file")
+copy_views("sdc_sources_file", f"{DESIGN}_func.sdc").write_text(text)
+print(f"dropin_bad_views: the functional view replaced by {project.name}, which sources a file")
+
+# A shift view whose budgets lost their reference pin, so they count from
+# the ideal edge at the clock port
+shift = (views / f"{DESIGN}_shift.sdc").read_text()
+stripped, count = re.subn(r"\s-reference_pin\s+(\[get_pins\s+\{[^}]*\}\]|\S+)", "", shift)
+if not count:
+    sys.exit("dropin_bad_views: the shift view has no reference pin to take out")
+copy_views("sdc_no_reference", f"{DESIGN}_shift.sdc").write_text(stripped)
+print(f"dropin_bad_views: {count} reference pins taken out of the shift view")

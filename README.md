@@ -29,6 +29,7 @@ off as a whole (Targets and results).
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | placing the macro in the display engine: views, pins, supply, clock, budgets, reset, scan |
 | `doc/test_plan.rst` | bench runs and checks, the reset inside a packet, the surviving mutants |
+| `doc/release_1.0.rst`, `doc/release_1.0.1.rst` | what each release holds, how its views are built, what stays open |
 | `runs/` | run table (`runs/runs.csv`) and a record of each run that decided something |
 
 ## Building and testing
@@ -74,7 +75,7 @@ to fail on a bad input (`make checks-bad`):
 | `make check-slvt` | SLVT share of the logic cells, at most 32% |
 | `make check-stall` | worst setup slack of the `out_ready` register, func mode, SS |
 | `make check-clock-tree` | insertion delay and skew of the built tree |
-| `make check-dropin` | hand-off views against the outline, the interface, the pin order and each other |
+| `make check-dropin` | hand-off views against the outline, the interface, the pin order and each other; the SDC views read alone and timed against the project's constraints |
 | `scripts/flow_check.py` | utilization, halos, pin sides, macro orientation, chains, layers |
 
 The design is one flat level, so there is no hierarchy to time flat.
@@ -93,7 +94,7 @@ Other targets:
 | `make -f flow/flow.mk flow-sources` | rewrites the supply sources of `signoff/londrina_nsr.toml` from the floorplan's M9 straps |
 | `make -f flow/backend_flow.mk route-cts route-grt route-detail route-eco route-final route-image` | the back end stage by stage on the last placement: clock tree with the wide leaf nets split and the port registers brought to the mean arrival, global and detailed route, the routed ECO (threshold-voltage swaps for the last setup and hold misses, on extracted parasitics, with no cell moved and no wire changed), final report and GDS, layout pictures |
 | `make signoff` | from a clean `build/release`: the flow to GDS with the routed ECO, `signoff run signoff/londrina_nsr.toml` (every check, both modes, SS, TT and FF), the hand-off views and `make checks` on that build; pass `FLOW_CPUS`, `FLOW_THREADS` and `JOBS` for the machine, and `SIGNOFF_FLAGS=--record` after a change that moves the figures |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes, pin order) from the routed build in `build/release` into `build/release/handoff` (integration notes, Views) |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC of both modes, pin order) from the routed build in `build/release` into `build/release/handoff` (integration notes, Views) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the asap7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`,
@@ -127,6 +128,15 @@ run on the same build and passed; `make signoff` now runs the checks
 with `-k`, so one failure no longer hides the others. Figures marked as
 estimates rest on the SRAMs' typical-only Liberty views.
 
+Run 012 repeated `make signoff` from a clean clone of the release 1.0
+record (`e137d9a`) with the same settings and gave every figure below
+again (`runs/012_release_1_0_1.rst`). It took 2 h 46 min on 15 cores and
+47 GiB with a swap file, 1 h 56 min of it in the detailed route, whose
+peak was 45.4 GiB. The time varies with the host: the detailed route of
+the same build has taken over four hours on another host of the same
+kind. Release 1.0.1 (`doc/release_1.0.1.rst`) ships this layout with SDC
+views that stand alone.
+
 | Target | Specification | Measured in run 011 | State |
 |---|---|---|---|
 | Clock, setup | 1.0 GHz, SS, 5% derates, 30 ps uncertainty | WNS +2.9 ps at SS, +185.1 ps at TT, +253.1 ps at FF (func, extracted); paths through the SRAMs are estimates | met |
@@ -152,7 +162,7 @@ estimates rest on the SRAMs' typical-only Liberty views.
 | DRC | clean | no marker in the judged rules (74 of 370 windows) | met |
 | LVS | every pin on its net | 7 of 7 (metal and vias traced, as the kit has no LVS deck) | met |
 | Antennas | clean | the kit has no antenna rules | N/A |
-| Hand-off views | drop in at the outline and pins | `make check-dropin` passes on run 011's views; `make check-dropin-bad` fails on its two bad inputs, as it must | met |
+| Hand-off views | drop in at the outline and pins; SDC views that stand alone | `make check-dropin` passes on run 012's views, with the SDC views' port slacks within 0.7 ps of the project's constraints in both modes at SS and FF; `make check-dropin-bad` fails on its four bad inputs, as it must | met |
 
 `runs/signoff.csv` holds run 011's main figures, written by `signoff run
 --record` in that run; the `record` check compares later runs with it.
@@ -167,5 +177,6 @@ with its figure and cause in `signoff/pending`.
 
 Known weaknesses: setup at SS ends with 2.9 ps to spare after the routed
 ECO, and hold at FF with 2.9 ps, so small changes can need the ECO again.
-The detailed route needs about 49 GB at 12 threads. The argument for
+The detailed route needs about 45 GiB at 12 threads, 20 GiB of it in its
+stubborn-tiles iteration (run 012). The argument for
 mutant 111 rests on a measured cycle gap, not a proof.
