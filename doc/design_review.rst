@@ -165,3 +165,74 @@ narrower condition of use, low where no output changes.
        mid-traffic reset falls and fails when the reset falls between
        two packets (``make bench-reset-boundary-bad`` shows that
        failure); outputs bit-exact after the reset
+
+The clock plan of release 1.1 (specification, Clock) had a review of its
+own before its first run, from the requirements and the plan alone, on
+the placement of run 011. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Insertion delay, measured level by level to the farthest register
+       of ``u_resolve.u_control_gate`` with the plan's cells: 404 ps
+       against the plan's 336 ps and the target of 350 ps; with SLVT on
+       every level the best case left 1.7 ps.
+     - high
+     - The trunk drops a level (a buffer at the centre of each half drives
+       its four columns), a buffer beside the pin drives the wire to the
+       centre, and the trunk, column and tap cells are SLVT. The target
+       stays the specification's.
+     - runs 013 and 014 (``make check-clock-tree`` at the tree and at
+       global route)
+   * - C2
+     - The gate level cannot be sized equal: the two unit control gates
+       drive 20 to 22 leaves over 130 to 154 um and take 52 to 83 ps to
+       their leaves, a one-leaf gate 17.6 ps.
+     - high
+     - A gate whose leaves arrive late takes its clock from its column
+       instead of its tap (run 013); every gate drives one buffer of its
+       own, sized for its leaves, so that all gates see the same load
+       (run 014).
+     - runs 013 and 014
+   * - C3
+     - Marking the structure against repair before the port-register
+       step and the routed ECO makes both fail (ODB-0372, RSZ-3017,
+       ODB-0368).
+     - high
+     - The structure is marked after the port-register step, and the
+       routed ECO lifts the mark on a clock cell for its swap.
+     - run 013 (the port-register step); the routed ECO is not yet run
+       on the structure
+   * - C4
+     - The sizing as drafted is unsound: a swap drops the parasitics of
+       the net above the cell, no gate met the slew limit on the control
+       gates, and the level target followed the worst cell (726.6 ps).
+     - high
+     - The net above a cell is estimated again after every swap, a cell
+       with no candidate within the slew limit takes the one with the
+       least slew, and cells more than 25 ps behind the median are left
+       out of the target.
+     - run 013 (the sized and the re-estimated figures agree)
+   * - C5
+     - The stall path to the gate enables has 121 ps of skew after the
+       common-path credit, not 76 ps, and the gate's setup time is
+       53.7 ps.
+     - low
+     - Restated in the plan; the worst enable slack was +197 ps on that
+       structure.
+     - sign-off slack on the enable paths; ``make check-stall``
+   * - C6
+     - Column loads are uneven (2 to 70 gates), the plan's tap rule
+       disagreed with the script's, and one count was wrong.
+     - low
+     - Columns are sized for equal arrival at their taps; the tables
+       follow the script.
+     - run 013
+

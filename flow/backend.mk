@@ -31,6 +31,11 @@ export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
 # moves the gate: the 2 um halo and a half micron more. The stages erase
 # MACRO_ROWS_HALO_X, so it has a name of its own.
 export NSR_SRAM_GATE_GAP = 2.5
+# The planned clock structure (flow/clock_structure.tcl) in place of the
+# tree builder's tree, off until it is judged, with a driver buffer behind
+# every gate (version B of run 013)
+export NSR_CLOCK_STRUCTURE ?= 0
+export NSR_CLOCK_DRIVERS ?= 1
 # Leaf clock nets wider than 30 um (half-perimeter) split behind buffers
 # of the tree's own kind (flow/clock_split.tcl). At 40 um, runs 007 and
 # 008 kept one leaf net of 33 um (9 flip-flops, 75 um of routed wire) at

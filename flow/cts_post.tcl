@@ -1,26 +1,30 @@
 # Clock tree completion and timing repair
 
-# Hang each SRAM back on its gated net, so its clock gate is a sink of the
-# register tree
-set block [ord::get_db_block]
-dict for {name net_name} $::nsr_sram_clocks {
-  [[$block findInst $name] findITerm clk] connect [$block findNet $net_name]
-}
-utl::info FLW 952 "Hung [dict size $::nsr_sram_clocks] SRAM clock pins on the register tree."
-
-# Drive each SRAM clock pin from a stronger gate. An ICGx1 gave the pin a
-# slew of 600 ps and clocked the SRAM 150 ps after its flip-flops.
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-dict for {name net_name} $::nsr_sram_clocks {
-  set gate [[[$block findNet $net_name] getFirstOutput] getInst]
-  if {![$gate swapMaster $strong_gate]} {
-    utl::error FLW 956 "Cannot swap [$gate getName] for [$strong_gate getName]."
+if {$::nsr_clock_structure} {
+  nsr_connect_clock_root
+} else {
+  # Hang each SRAM back on its gated net, so its clock gate is a sink of the
+  # register tree
+  set block [ord::get_db_block]
+  dict for {name net_name} $::nsr_sram_clocks {
+    [[$block findInst $name] findITerm clk] connect [$block findNet $net_name]
   }
-}
+  utl::info FLW 952 "Hung [dict size $::nsr_sram_clocks] SRAM clock pins on the register tree."
 
-# Leaf clock nets wider than NSR_CLOCK_LEAF_UM behind buffers of their own
-source $::env(NSR_ROOT)/flow/clock_split.tcl
-nsr_split_clock_leaves
+  # Drive each SRAM clock pin from a stronger gate. An ICGx1 gave the pin a
+  # slew of 600 ps and clocked the SRAM 150 ps after its flip-flops.
+  set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  dict for {name net_name} $::nsr_sram_clocks {
+    set gate [[[$block findNet $net_name] getFirstOutput] getInst]
+    if {![$gate swapMaster $strong_gate]} {
+      utl::error FLW 956 "Cannot swap [$gate getName] for [$strong_gate getName]."
+    }
+  }
+
+  # Leaf clock nets wider than NSR_CLOCK_LEAF_UM behind buffers of their own
+  source $::env(NSR_ROOT)/flow/clock_split.tcl
+  nsr_split_clock_leaves
+}
 
 # Read the constraints again once the tree is built, so that the port
 # budgets count from the mean arrival of the built tree
@@ -28,6 +32,13 @@ set ::clock_tree_built 1
 read_sdc $::env(NSR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Size the structure's levels toward equal arrivals, then legalize
+if {$::nsr_clock_structure} {
+  nsr_size_clock_structure
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 source $::env(NSR_ROOT)/flow/route_figures.tcl
 set report $::env(REPORTS_DIR)/4_cts_figures.txt
@@ -39,6 +50,11 @@ source $::env(NSR_ROOT)/flow/port_clocks.tcl
 nsr_balance_port_clocks
 estimate_parasitics -placement
 nsr_report_figures $report "after the port registers' clocks, before repair"
+
+# Keep repair off the structure's cells and nets
+if {$::nsr_clock_structure} {
+  nsr_mark_clock_structure
+}
 
 # Let hold repair use the kit's hold buffers HB1xp67 to HB4xp67, which the
 # platform's *xp* pattern bars. They give more delay for their area than

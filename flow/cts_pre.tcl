@@ -1,4 +1,14 @@
-# SRAM clock pins off the tree
+# SRAM clock pins off the tree, or the clock structure
+
+# With NSR_CLOCK_STRUCTURE set, build the planned structure instead and
+# leave its root off clk, so that the tree builder finds no sink on clk
+# (CTS-0041) and adds nothing. cts_post.tcl joins the root to clk.
+set ::nsr_clock_structure [expr {[info exists ::env(NSR_CLOCK_STRUCTURE)] && $::env(NSR_CLOCK_STRUCTURE)}]
+if {$::nsr_clock_structure} {
+  source $::env(NSR_ROOT)/flow/clock_structure.tcl
+  nsr_build_clock_structure
+  return
+}
 
 # Take each SRAM's clock pin off its gated net, so that the tree builder
 # puts no SRAM on a macro tree of its own. The pins go back on the same

@@ -50,6 +50,16 @@ proc nsr_worst {side scene} {
 }
 
 # The same cell in another flavour, or "" where there is none
+# Swap a cell's master. A clock cell of the structure is marked against
+# repair, so lift its mark for the swap and set it again.
+proc nsr_replace_cell {inst lib_cell} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set marked [$db_inst isDoNotTouch]
+  $db_inst setDoNotTouch 0
+  replace_cell $inst $lib_cell
+  $db_inst setDoNotTouch $marked
+}
+
 proc nsr_flavour {master_name step} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base vt]} {
     return ""
@@ -101,7 +111,7 @@ proc nsr_swap_paths {side scene target step other_side other_scene other_target}
       set flavour [nsr_flavour $master $step]
       if {$flavour eq ""} continue
       set other_before [nsr_worst $other_side $other_scene]
-      replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
+      nsr_replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
       set now [nsr_endpoint_slack $endpoint $side $scene]
       set other_now [nsr_worst $other_side $other_scene]
       if {$now > $slack && $other_now >= min($other_target, $other_before)} {
@@ -111,7 +121,7 @@ proc nsr_swap_paths {side scene target step other_side other_scene other_target}
         incr swaps
         if {$slack >= $target} break
       } else {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        nsr_replace_cell $inst [lindex [get_lib_cells */$master] 0]
       }
     }
     if {$slack < $target} {
@@ -194,7 +204,7 @@ proc nsr_swap_port_clocks {port_pins} {
       set flavour [nsr_flavour $master $step]
       if {$flavour eq ""} continue
       set before [nsr_timing_now]
-      replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
+      nsr_replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
       lassign [nsr_port_clock_offsets $port_pins] slow mean after
       set others_ok 1
       dict for {other value} $after {
@@ -207,7 +217,7 @@ proc nsr_swap_port_clocks {port_pins} {
           $cell_name $master $flavour $pin_name $offset [dict get $after $pin_name]]
         incr swaps
       } else {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        nsr_replace_cell $inst [lindex [get_lib_cells */$master] 0]
       }
     }
   }
@@ -263,7 +273,7 @@ proc nsr_swap_electrical {} {
     }
     set before [nsr_timing_now]
     set total [tcl::mathop::+ 0 {*}[dict values $misses]]
-    replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
+    nsr_replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
     set after [nsr_electrical_misses]
     set total_after [tcl::mathop::+ 0 {*}[dict values $after]]
     if {$total_after > $total && [nsr_timing_holds $before]} {
@@ -272,7 +282,7 @@ proc nsr_swap_electrical {} {
       set misses $after
       incr swaps
     } else {
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      nsr_replace_cell $inst [lindex [get_lib_cells */$master] 0]
     }
   }
   foreach {pin_name slack} $misses {
