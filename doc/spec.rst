@@ -574,30 +574,185 @@ Clock
 ``clk`` enters at the middle of the north edge. There are no generated
 clocks and no crossings. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``nsr_clock_gate``, with the enable on ``ENA`` and ``scan_en`` on ``SE``.
+This section plans the clock structure of release 1.1. Releases 1.0 and
+1.0.1 use the tree builder's own tree with split leaves, described in the
+record of run 011, which misses both targets below.
 
-The tree is built by OpenROAD's tree builder from ``BUFx12_ASAP7_75t_L``.
-It places the clock gates itself and drives them from a tree of their
-own, five levels deep, and it gives the ungated registers a tree of three
-levels behind delay buffers that match the gates' latency. Below each
-gate it builds an H-tree of two or three levels for that gate's registers.
-It clusters registers into leaves only on a net of more than 200 sinks,
-which one gate here has. After the tree, every leaf net wider than 30 um
-(half-perimeter) is cut into parts no wider than that, and each part hangs on the original
-net behind a buffer of its own (``flow/clock_split.tcl``), so that a
-register gains one stage at most and its clock pin stays under the
-specification's 60 ps of slew at TT. The SRAMs' clock pins hang on the
-register tree. The tree's targets at the
-slow corner are an insertion delay of at most 350 ps and a skew of at most
-50 ps over the registers, which the project's own clock-tree check holds
-it to. The port budgets count from the mean clock arrival at the
-registers, so after the tree the flow brings every flip-flop on a port
-path to within 20 ps of that mean at the slow corner: an early one gets a
-clock buffer of its own, a late one moves up past its leaf buffer
-(``flow/port_clocks.tcl``). Routing moves them again, so the routed ECO
-measures them on the extracted parasitics and swaps the threshold
-flavour of the clock buffers above any that lies more than 35 ps from the
-mean (``flow/route_eco.tcl``). Run 010 read 141.6 ps of skew and 501.9 ps
-of insertion delay at global route, so both targets are still missed.
+Sinks
+^^^^^
+
+Nearly every register is gated. The placement of run 011 has 13,501
+flip-flops, 279 clock gates and seven SRAM clock pins, counted by
+``scripts/clock_survey.tcl`` in the strip's four columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Gated registers
+     - Ungated registers
+     - Gates
+     - SRAM clock pins
+   * - History banks
+     - 0 to 119.8
+     - 710
+     - 6
+     - 8
+     - 4, each behind its own gate
+   * - West lanes
+     - 119.8 to 215.7
+     - 4,878
+     - 181
+     - 107
+     - 0
+   * - Line buffers and weights
+     - 215.7 to 262.1
+     - 1,343
+     - 0
+     - 27
+     - 3, each behind its own gate
+   * - East lanes
+     - 262.1 to 360.2
+     - 6,383
+     - 0
+     - 137
+     - 0
+
+A gate drives from 4 to 270 registers: 108 gates drive 16, 70 drive 80
+to 148, and the three largest drive 172 to 270. The registers of 21
+gates spread over more than 60 um, and those of ``u_resolve`` and
+``u_conv_array``'s control gates over 159 and 138 um. Each SRAM gate drives
+one clock pin of 25 fF. The 187 ungated registers are control state of
+the ingress (61), the feature assembly (48), the history fill (44), the
+warp (20) and the egress (9), the units' reset registers and the reset
+pin's register.
+
+Structure
+^^^^^^^^^
+
+Every sink sees the same sequence of stages, and each level is sized
+toward an equal arrival at its loads, so the skew comes only from the
+spread that is left within each level. The delays below are those of the
+latest register of the trial of run 013 (version B on run 011's
+placement, SS with the 5% late derate, placement parasitics with clock
+wires on M5), each with the wire to its loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells and placement
+     - Drives
+     - Delay at SS (ps)
+   * - Port and pin buffer
+     - the constraints' driving cell, then an SLVT ``BUFx12`` beside the
+       pin
+     - 46 um down to the strip's centre
+     - 37
+   * - Trunk, centre
+     - an SLVT ``BUFx24`` at the strip's centre
+     - two branches of 89 um, east and west
+     - 46
+   * - Trunk, halves
+     - an SLVT ``BUFx24`` at the centre of each half, on the centre line
+     - the four column buffers of its half, 22 and 67 um away
+     - 46
+   * - Columns
+     - eight buffers at the centres of the 44.5 um columns
+     - the column's taps, up to 16
+     - 44
+   * - Taps
+     - one buffer for each group of at most 12 gates within 30 um, at the
+       group's centre
+     - gate clock pins
+     - 36
+   * - Gates
+     - each gate at the centre of its drivers, ``ICGx1`` to ``ICGx4``
+     - one driver, or one for each group of leaves within 60 um
+     - 30
+   * - Drivers
+     - one buffer for each group of leaves within 60 um
+     - leaf buffers
+     - 35
+   * - Leaves
+     - one buffer for each group of at most 16 sinks within 40 um
+     - registers, or one SRAM clock pin
+     - 33
+
+The trunk is an H-tree along the centre line. The columns follow the
+floorplan's 44.5 um pitch, not its units, because a unit's gates lie in
+more than one column. Groups are formed by splitting at the median along
+the longer side until they are small enough. The ungated registers are
+grouped the same way behind buffers that stand in for a gate, so they have
+the gate level too. An SRAM's clock pin sits behind its gate, a driver and
+a leaf like a register, so it is no longer 80 to 100 ps early.
+
+Behind its driver every gate sees one light load, so the gates are sized
+within ``ICGx1`` to ``ICGx4`` (2.0 fF at the clock pin each) and their
+delays lie close together. Without drivers (version A) a gate drove from
+one to 22 leaves, and the gates' delays spread over 44 ps. A gate whose
+leaves spread over more than 60 um gets a driver for each group of them:
+the two unit control gates spread over 130 to 154 um, and one driver's
+wire to its far leaves was the latest branch of the tree. The gates stay
+single, because the sign-off proves each register's clock against the
+synthesized netlist, and a cloned gate would give registers a clock from
+a gate that the synthesized netlist does not have.
+
+``flow/clock_structure.tcl`` builds the structure before the tree
+builder's step, which then finds no sink on ``clk`` and adds nothing
+(CTS-0041), and joins its root to ``clk`` after that step. It finds the
+clock port, the gates, the SRAMs and the sinks by query and places every
+cell at its computed point for the detailed placer to legalize. It then
+sizes the levels at SS on placement parasitics: drivers, gates, taps,
+columns, gates, taps and drivers again, each toward the latest of its
+cells' earliest arrivals (cells more than 25 ps behind the median left
+out), and finally each leaf more than 6 ps from the median arrival toward
+it. A swap drops the parasitics of the net above the cell, so that net is
+estimated again after each swap. After the port-register step, every
+buffer and net of the structure is marked so that repair leaves it alone.
+The gates stay unmarked, since a mark on a gate stops repair from
+buffering the data net into its enable.
+
+The targets are an insertion delay of at most 350 ps and a skew of at most
+50 ps at SS over every register and SRAM clock pin, which the project's
+own clock-tree check holds the layout to. At global route on run 011's
+placement the structure gave 40.0 ps of skew and 352.6 ps of insertion
+(run 013), against 185.9 ps and 505.1 ps for release 1.0's tree by the
+same check. It is not yet routed in detail, so ``make signoff`` still
+builds release 1.0's tree (``NSR_CLOCK_STRUCTURE`` in
+``flow/backend.mk``).
+
+Stall and enables
+^^^^^^^^^^^^^^^^^
+
+A gate captures its enable at its own clock pin, which the clock reaches
+one gate, one driver and one leaf earlier than the gate's registers, about
+100 ps sooner. The stall register is a leaf register, so the path from it
+to every gate enable has about 1,000 ps less that skew (up to 121 ps with
+the early and late derates, as the review measured on version A), 30 ps
+of uncertainty and the gate's setup time of up to 54 ps. Run 011's tree
+gave that path up to 270 ps of skew.
+
+Ports
+^^^^^
+
+The port budgets count from the mean clock arrival at the registers. With
+the skew within 50 ps, every port register lies within 50 ps of the mean.
+After the tree the flow still brings every flip-flop on a port path to
+within 20 ps of that mean at the slow corner: an early one gets a clock
+buffer of its own, a late one moves up past its leaf buffer
+(``flow/port_clocks.tcl``). The routed ECO measures them again on the
+extracted parasitics and swaps the threshold flavour of the clock buffers
+above any that lies more than 35 ps from the mean (``flow/route_eco.tcl``).
+
+Scan shift
+^^^^^^^^^^
+
+In shift mode ``scan_en`` opens every gate, so the structure is the same
+and the chains cross leaves and gates. A link between two leaves sees the
+skew between them, which the hold repair covers.
+
 
 Scan
 ~~~~

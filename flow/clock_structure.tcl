@@ -375,8 +375,10 @@ proc nsr_size_clock_structure {} {
     ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
   set standins {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-  set leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL
-    BUFx16f_ASAP7_75t_SL}
+  # The leaves' candidates load their driver alike (0.8 to 1.2 fF), so
+  # trimming a leaf moves no other sink: a BUFx16f (2.3 fF) slowed the
+  # driver above it by up to 50 ps (run 013)
+  set leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
   set gate_cells [concat [dict get $nsr_clock_cells gate] [dict get $nsr_clock_cells standin]]
   set passes [list \
       gate $gate_cells [concat $gates $standins] 120 \

@@ -146,7 +146,9 @@ six iterations leave. The router's report after iteration 5
 wire and a VDD or VSS shape (21 metal spacing, 8 shorts, 2 end-of-line
 rules), at 23 places spread over the whole strip. The only supply shapes
 on M3 are the landing pads of the via stacks from the rails to the M9
-straps. Another host of the
+straps. Five of the seven nets that carry most of them are branches of
+the scan-enable tree (buffers that drive 28 to 53 SE pins each), which
+cross the stack columns on M3. Another host of the
 same kind took 4 h 14 min in the detailed route of the same build, so the
 times vary with the host.
 

@@ -29,3 +29,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011,5_4_eco,2.9,0.0,2.9,,0,
 011,6_final_signoff,2.9,0.0,2.9,0,0,10177
 012,6_final_signoff,2.9,0.0,2.9,0,0,10177
+013a,5_1_grt,2.0,0.0,4.8,0,,
+013b,5_1_grt,4.1,0.0,4.1,0,,
+013c,5_1_grt,0.5,0.0,-0.6,0,,

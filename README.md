@@ -173,10 +173,17 @@ crossings cut the M9 straps in the drop analysis), the slew of the
 conv array's bias-pair select (a fanout limit of 64), and the port skew
 (the routed ECO brings port registers within 35 ps of the mean). Open:
 the clock tree's own targets, after four structural attempts (run 010),
-with its figure and cause in `signoff/pending`.
+with its figure and cause in `signoff/pending`. A clock structure planned
+from the floorplan (`doc/spec.rst`, Clock; `flow/clock_structure.tcl`)
+gave 40.0 ps of skew and 352.6 ps of insertion at global route on the
+same placement, against 185.9 and 505.1 ps for the tree above by the same
+check, with a quarter less clock power and 40% more hold buffers
+(`runs/013_clock_structure.rst`). It is not yet routed, so `make signoff`
+still builds the tree above.
 
 Known weaknesses: setup at SS ends with 2.9 ps to spare after the routed
 ECO, and hold at FF with 2.9 ps, so small changes can need the ECO again.
 The detailed route needs about 45 GiB at 12 threads, 20 GiB of it in its
-stubborn-tiles iteration (run 012). The argument for
+stubborn-tiles iteration, which works on 31 markers between signal wires
+and the supply's via stacks on M3 (run 012). The argument for
 mutant 111 rests on a measured cycle gap, not a proof.
