@@ -114,7 +114,7 @@ proc nsr_clock_item {iterm} {
 proc nsr_clock_leaves {net sinks} {
   set leaves {}
   foreach group [nsr_clock_groups $sinks $::nsr_clock_leaf_size $::nsr_clock_leaf_um] {
-    set leaf [nsr_clock_drive leaf BUFx12_ASAP7_75t_L $group]
+    set leaf [nsr_clock_drive leaf BUFx12_ASAP7_75t_SL $group]
     lappend leaves [nsr_clock_item [$leaf findITerm A]]
   }
   if {$::nsr_clock_drivers} {

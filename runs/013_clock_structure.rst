@@ -251,6 +251,16 @@ placement, 9 and 6 threads.
      - 0
      - 0
 
+A last run of version B (013d) started every leaf as SLVT, so that the
+leaf trim's median lies earlier. The extremes did not move, since the
+latest leaves were already the fastest of their candidates: skew 40.0 ps,
+insertion 352.6 ps, mean 326.3 ps against 329.4. Setup at SS rose to
++6.2 ps and hold at FF to +5.0 ps after global route (+26.1 ps of setup
+after the tree's repair), with 2,981 hold buffers, 34.9 ps of clock-pin
+slew at TT, port registers at -5.9 to +8.1 ps, and 12.9 mW in the clock
+group, 0.6 mW more than 013c, most of it leakage. The committed script is
+013d's.
+
 Version B (013c) meets the skew target at global route, 40.0 ps against
 50, and misses the insertion target by 2.6 ps (352.6 ps against 350). Its
 latest register, ``u_resolve.tap_select_q[2]``, sits below

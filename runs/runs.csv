@@ -32,3 +32,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013a,5_1_grt,2.0,0.0,4.8,0,,
 013b,5_1_grt,4.1,0.0,4.1,0,,
 013c,5_1_grt,0.5,0.0,-0.6,0,,
+013d,5_1_grt,6.2,0.0,5.0,0,,
