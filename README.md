@@ -177,8 +177,8 @@ with its figure and cause in `signoff/pending`. A clock structure planned
 from the floorplan (`doc/spec.rst`, Clock; `flow/clock_structure.tcl`)
 gave 40.0 ps of skew and 352.6 ps of insertion at global route on the
 same placement, against 185.9 and 505.1 ps for the tree above by the same
-check, with a quarter less clock power and 40% more hold buffers
-(`runs/013_clock_structure.rst`). It is not yet routed, so `make signoff`
+check, with 12.3 to 12.9 mW in the clock group against 16.4 mW and 40%
+more hold buffers (`runs/013_clock_structure.rst`). It is not yet routed, so `make signoff`
 still builds the tree above.
 
 Known weaknesses: setup at SS ends with 2.9 ps to spare after the routed
