@@ -32,9 +32,9 @@ export PRE_CTS_TCL = $(NSR_ROOT)/flow/cts_pre.tcl
 # MACRO_ROWS_HALO_X, so it has a name of its own.
 export NSR_SRAM_GATE_GAP = 2.5
 # The planned clock structure (flow/clock_structure.tcl) in place of the
-# tree builder's tree, off until it is judged, with a driver buffer behind
-# every gate (version B of run 013)
-export NSR_CLOCK_STRUCTURE ?= 0
+# tree builder's tree, with a driver buffer behind every gate (version B
+# of run 013). NSR_CLOCK_STRUCTURE=0 builds release 1.0's tree.
+export NSR_CLOCK_STRUCTURE ?= 1
 export NSR_CLOCK_DRIVERS ?= 1
 # Leaf clock nets wider than 30 um (half-perimeter) split behind buffers
 # of the tree's own kind (flow/clock_split.tcl). At 40 um, runs 007 and
@@ -56,6 +56,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(NSR_ROOT)/flow/route_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NSR_ROOT)/flow/route_post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(NSR_ROOT)/flow/global_connect.tcl
+# Detailed route on 8 threads, whatever the flow's count, so that its peak
+# memory stays inside the machine's 48 GiB without swap
+# (flow/route_pre_drt.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(NSR_ROOT)/flow/route_pre_drt.tcl
+export NSR_DRT_THREADS ?= 8
 
 # Routed ECO (flow/route_eco.tcl): hold at FF and SS with 3 ps to spare,
 # and port registers within 35 ps of the mean clock arrival at SS. The
