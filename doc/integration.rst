@@ -341,6 +341,12 @@ edges, in the order and at the positions of the pin-order file. The LEF,
 both models and both netlists must have the same ports, with the same
 directions and widths as the interface specification. Both supply pins
 must be M9 straps from edge to edge, and M1 to M7 must be obstructed.
+The LEF's size, class, site, origin and symmetry, and every pin with its
+direction, use and shapes, supply straps included, must equal those of
+release 1.0's LEF in ``tests/cases/release_1_0``, and the pin-order file
+must list the same pins as release 1.0's, in the same order and at the
+same positions. Only the obstructions may differ, since a routing change can
+move them.
 Neither SDC view may source a file or call a helper, and every budget must
 have a reference pin. Each view is then read in a fresh OpenROAD session
 with only the netlist, its SPEF and the kit's and SRAMs' Liberty (and LEF,
@@ -348,8 +354,10 @@ which OpenROAD needs to link a netlist), in each mode at SS and FF, and
 the worst setup and hold slacks of the paths from the inputs and to the
 outputs must lie within 1 ps of the same paths under the project's own
 constraints (``scripts/check_dropin_sdc.tcl``). The check fails on any
-view that it cannot find or read, and on any session that fails. ``make
-check-dropin-bad`` shows it failing on a LEF with ``in_valid`` moved to
-the west edge, on an FF model without ``out_ready``, on a functional view
+view or reference file that it cannot find or read, and on any session
+that fails. ``make check-dropin-bad`` shows it failing on a LEF with
+``in_valid`` moved to the west edge, on a LEF with ``in_ready`` raised
+from M5 to M7 in place, which only the comparison with release 1.0 finds,
+on an FF model without ``out_ready``, on a functional view
 that sources ``sdc.tcl``, and on a shift view whose budgets lost their
 reference pin.

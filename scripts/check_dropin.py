@@ -174,15 +174,20 @@ def read_lef(path):
             result[keyword.lower()] = words[1:]
         elif block is None and keyword == "PIN":
             block = "pin"
-            pin = {"name": words[1], "shapes": []}
+            pin = {"name": words[1], "shapes": [], "ports": 0}
+            layer = None
         elif block is None and keyword == "OBS":
             block = "obs"
+            layer = None
         elif block == "pin" and keyword == "DIRECTION":
             pin["direction"] = LEF_DIRECTIONS.get(words[1])
         elif block == "pin" and keyword == "USE":
             pin["use"] = words[1]
-        elif block == "pin" and keyword in ("PORT", "SHAPE"):
-            continue
+        elif block == "pin" and keyword == "PORT":
+            pin["ports"] += 1
+            layer = None
+        elif block == "pin" and keyword == "SHAPE":
+            pin["shape"] = words[1]
         elif block == "pin" and keyword == "END" and len(words) == 2:
             if words[1] != pin["name"]:
                 raise ViewError(f"{path}: PIN {pin['name']} ends as {words[1]}")
@@ -191,7 +196,7 @@ def read_lef(path):
         elif block in ("pin", "obs") and keyword == "END":
             if block == "obs":
                 block = None
-        elif block in ("pin", "obs") and keyword == "LAYER":
+        elif block in ("pin", "obs") and keyword == "LAYER" and len(words) == 2:
             layer = words[1]
         elif block in ("pin", "obs") and keyword == "RECT" and len(words) == 5:
             box = tuple(float(value) for value in words[1:])
@@ -435,6 +440,120 @@ def check_lef(check, lef, outline, site, site_size, interface, order):
             if pin.get("use") not in ("POWER", "GROUND")}
 
 
+# Reference release: the same outline, pins and pin order
+
+def box_text(layer, box):
+    return f"{layer} {' '.join(f'{value:g}' for value in box)}"
+
+
+def shapes_text(shapes):
+    if not shapes:
+        return "nothing"
+    listed = ", ".join(box_text(layer, box) for layer, box in shapes[:2])
+    return listed + (f" and {len(shapes) - 2} more" if len(shapes) > 2 else "")
+
+
+def unmatched_shapes(shapes, reference):
+    """The view's shapes that the reference lacks, and the reference's shapes left over."""
+    left = list(reference)
+    extra = []
+    for layer, box in shapes:
+        match = next((index for index, (other_layer, other_box) in enumerate(left) if other_layer == layer
+                      and all(abs(a - b) < TOLERANCE_UM for a, b in zip(box, other_box))), None)
+        if match is None:
+            extra.append((layer, box))
+        else:
+            left.pop(match)
+    return extra, left
+
+
+def macro_statement(lef, key):
+    value = lef.get(key)
+
+    # Take a missing ORIGIN as 0 0, the LEF default
+    if key == "origin":
+        try:
+            return tuple(float(word) for word in value or ("0", "0"))
+        except ValueError:
+            raise ViewError(f"cannot read ORIGIN {' '.join(value)} in a LEF") from None
+    return value
+
+
+def statement_text(key, value):
+    if value is None:
+        return f"no {key.upper()}"
+    if isinstance(value, str):
+        return f"{key.upper()} {value}"
+    return f"{key.upper()} " + " ".join(f"{word:g}" if isinstance(word, float) else word for word in value)
+
+
+def check_reference_lef(check, lef, reference, release):
+    label = f"release {release}'s LEF"
+
+    # Compare the macro statements
+    width, height = reference["size"]
+    if check.expect(all(abs(a - b) < TOLERANCE_UM for a, b in zip(lef["size"], reference["size"])),
+                    f"reference: LEF size {lef['size'][0]} x {lef['size'][1]} um, {label} has {width} x {height} um"):
+        progress(f"reference: size {width} x {height} um equal to {label}")
+    equal = []
+    for key in ("class", "origin", "foreign", "symmetry", "site"):
+        ours, theirs = macro_statement(lef, key), macro_statement(reference, key)
+        if check.expect(ours == theirs, f"reference: LEF has {statement_text(key, ours)}, {label} has "
+                        f"{statement_text(key, theirs)}"):
+            equal.append(statement_text(key, theirs))
+    if equal:
+        progress(f"reference: {', '.join(equal[:-1])} and {equal[-1]}, as in {label}")
+
+    # Compare every pin, supply pins included
+    differences = []
+    for name in sorted(set(lef["pins"]) | set(reference["pins"])):
+        pin, old = lef["pins"].get(name), reference["pins"].get(name)
+        if old is None:
+            differences.append(f"pin {name} is not in {label}")
+            continue
+        if pin is None:
+            differences.append(f"pin {name} of {label} is missing")
+            continue
+        for key in ("direction", "use", "shape"):
+            if pin.get(key) != old.get(key):
+                differences.append(f"pin {name} has {key.upper()} {pin.get(key) or 'absent'}, "
+                                   f"{label} {old.get(key) or 'absent'}")
+        if pin["ports"] != old["ports"]:
+            differences.append(f"pin {name} has {pin['ports']} PORT groups, {label} {old['ports']}")
+        extra, lost = unmatched_shapes(pin["shapes"], old["shapes"])
+        if extra or lost:
+            differences.append(f"pin {name} has {shapes_text(extra)} where {label} has {shapes_text(lost)}")
+    for difference in differences[:10]:
+        check.expect(False, f"reference: LEF {difference}")
+    if len(differences) > 10:
+        check.expect(False, f"reference: LEF {len(differences) - 10} more differences from {label}")
+    if not differences:
+        supplies = sorted(name for name, pin in lef["pins"].items() if pin.get("use") in ("POWER", "GROUND"))
+        shapes = sum(len(lef["pins"][name]["shapes"]) for name in supplies)
+        progress(f"reference: {len(lef['pins']) - len(supplies)} signal pins equal to {label} "
+                 f"in name, direction, use and every port shape")
+        progress(f"reference: supply pins {' and '.join(supplies)} equal to {label}, {shapes} shapes")
+    progress(f"reference: OBS not compared, since it may differ from {label} when the routing changes")
+
+
+def check_reference_order(check, order, reference, release):
+    """Compare parsed entries, so the generator's comment lines may differ."""
+    label = f"release {release}'s pin order"
+    for edge in EDGES:
+        ours, theirs = order[edge], reference[edge]
+        first = next((index for index, ((name, x), (old_name, old_x)) in enumerate(zip(ours, theirs))
+                      if name != old_name or abs(x - old_x) >= TOLERANCE_UM), None)
+        if first is None and len(ours) != len(theirs):
+            first = min(len(ours), len(theirs))
+        if first is None:
+            progress(f"reference: {len(ours)} {edge} pins in the order and at the positions of {label}")
+            continue
+        entry = f"{ours[first][0]} at x {ours[first][1]:g} um" if first < len(ours) else "no pin"
+        old_entry = f"{theirs[first][0]} at x {theirs[first][1]:g} um" if first < len(theirs) else "no pin"
+        check.expect(False, f"reference: hand-off pin order along the {edge} edge differs from {label} "
+                     f"at position {first}, {entry} against {old_entry} ({len(ours)} against {len(theirs)} pins)")
+
+
 # SDC views: stand alone, and timed as the project's constraints time them
 
 HELPER_WORDS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival::\w+)\b")
@@ -535,6 +654,11 @@ def main():
     parser.add_argument("--site", default="asap7sc7p5t")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"),
                         help="folder of the project's constraints of both modes")
+    parser.add_argument("--reference-lef", type=Path, default=Path("tests/cases/release_1_0/londrina_nsr.lef"),
+                        help="LEF of the release whose outline and pins the views must keep")
+    parser.add_argument("--reference-pin-order", type=Path, default=Path("tests/cases/release_1_0/pin_order.cfg"),
+                        help="pin-order file of that release")
+    parser.add_argument("--reference-release", default="1.0", help="name of that release in the report")
     parser.add_argument("--sdc-script", type=Path, default=Path("scripts/check_dropin_sdc.tcl"))
     parser.add_argument("--work", type=Path, default=Path("build/checks/dropin"), help="folder for session logs")
     parser.add_argument("--jobs", type=int, default=4, help="OpenROAD sessions at a time")
@@ -551,6 +675,13 @@ def main():
         progress(f"interface: {len(interface)} ports from {arguments.interface}")
         order = read_pin_order(arguments.pin_order)
         progress(f"pin order: {len(order['north'])} north and {len(order['south'])} south pins")
+        reference_lef = read_lef(arguments.reference_lef)
+        reference_order = read_pin_order(arguments.reference_pin_order)
+        if not reference_lef["pins"] or not all(reference_order.values()):
+            raise ViewError(f"the reference {arguments.reference_lef} or {arguments.reference_pin_order} lists no pins")
+        progress(f"reference: release {arguments.reference_release}, {len(reference_lef['pins'])} LEF pins from "
+                 f"{arguments.reference_lef}, {len(reference_order['north'])} north and "
+                 f"{len(reference_order['south'])} south pins from {arguments.reference_pin_order}")
 
         size = check_gds(views / f"{DESIGN}.gds")
         progress(f"GDS: {size / 1e6:.1f} MB with the cell {DESIGN}")
@@ -569,6 +700,9 @@ def main():
         progress(f"LEF: {len(lef['pins'])} pins")
         lef_bits = check_lef(check, lef, outline, arguments.site, site_size, interface, order)
         compare_ports(check, reference, "LEF", bus_ports(lef_bits, "LEF"))
+        check_reference_lef(check, lef, reference_lef, arguments.reference_release)
+        check_reference_order(check, read_pin_order(views / "pin_order.cfg"), reference_order,
+                              arguments.reference_release)
 
         for corner in ("ss", "ff"):
             ports, arcs = read_liberty(views / f"{DESIGN}_{corner}.lib")

@@ -136,10 +136,11 @@ check-dropin:
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/check_dropin.py $(CHECK_HANDOFF) --site-lef $(CHECK_SITE_LEF) \
 		--work $(CHECKS_OUT)/dropin --jobs $(CHECKS_THREADS)
 
-# The drop-in check must fail on a pin on the west edge, a port missing from
-# the FF model, a functional SDC view that sources a file, and a shift view
-# whose budgets lost their reference pin
-CHECK_DROPIN_BAD = pin_on_west_edge port_missing_from_ff sdc_sources_file sdc_no_reference
+# The drop-in check must fail on a pin on the west edge, a pin raised to M7
+# that only release 1.0's LEF tells apart, a port missing from the FF model,
+# a functional SDC view that sources a file, and a shift view whose budgets
+# lost their reference pin
+CHECK_DROPIN_BAD = pin_on_west_edge pin_on_m7 port_missing_from_ff sdc_sources_file sdc_no_reference
 check-dropin-bad:
 	rm -rf $(CHECKS_OUT)/dropin_bad
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/dropin_bad_views.py $(CHECK_HANDOFF) $(CHECKS_OUT)/dropin_bad
@@ -151,8 +152,10 @@ check-dropin-bad:
 		grep FAIL $(CHECKS_OUT)/dropin_bad/$$case.txt; done
 	grep -q "LEF pin in_valid at x 0.0 to 0.48 um reaches a short edge" $(CHECKS_OUT)/dropin_bad/pin_on_west_edge.txt
 	grep -q "LEF pins along the north edge differ from the pin-order file" $(CHECKS_OUT)/dropin_bad/pin_on_west_edge.txt
+	grep -q "FAIL reference: LEF pin in_ready has M7 .* where release 1.0's LEF has M5 " $(CHECKS_OUT)/dropin_bad/pin_on_m7.txt
+	test $$(grep -c FAIL $(CHECKS_OUT)/dropin_bad/pin_on_m7.txt) -eq 2
 	grep -q "Liberty FF: port out_ready is missing" $(CHECKS_OUT)/dropin_bad/port_missing_from_ff.txt
 	grep -q "londrina_nsr_func.sdc sources an outside file" $(CHECKS_OUT)/dropin_bad/sdc_sources_file.txt
 	grep -q "londrina_nsr_shift.sdc gives no port budget a reference pin" $(CHECKS_OUT)/dropin_bad/sdc_no_reference.txt
 	grep -q "FAIL SDC shift SS .* apart" $(CHECKS_OUT)/dropin_bad/sdc_no_reference.txt
-	@echo "check-dropin-bad: the check failed on the pin on the west edge, the missing port, the sourced file and the lost reference, as it must"
+	@echo "check-dropin-bad: the check failed on the pin on the west edge, the pin on M7, the missing port, the sourced file and the lost reference, as it must"

@@ -6,6 +6,7 @@ from pathlib import Path
 
 DESIGN = "londrina_nsr"
 MOVED_PIN = "in_valid"
+RAISED_PIN = "in_ready"
 DROPPED_PORT = "out_ready"
 
 views, target = Path(sys.argv[1]).resolve(), Path(sys.argv[2])
@@ -34,6 +35,18 @@ height = float(re.search(r"SIZE [\d.]+ BY ([\d.]+)", lef).group(1))
 west = f"0 {height / 2 - 0.012:.3f} 0.48 {height / 2 + 0.012:.3f}"
 copy_views("pin_on_west_edge", f"{DESIGN}.lef").write_text(lef[:pin.start(2)] + west + lef[pin.end(2):])
 print(f"dropin_bad_views: {MOVED_PIN} moved to the west edge at ({west})")
+
+# Raise one north pin from M5 to M7 at the same place. The pin keeps its
+# edge, order and position, so only the comparison with release 1.0's LEF
+# can see that the neighbour's M5 wire no longer meets it.
+pin = re.search(rf"^\s*PIN {re.escape(RAISED_PIN)}\n.*?END {re.escape(RAISED_PIN)}\n", lef, re.M | re.S)
+if not pin:
+    sys.exit(f"dropin_bad_views: no PIN {RAISED_PIN} in the LEF")
+raised, count = re.subn(r"\bLAYER M5\b", "LAYER M7", pin.group(0))
+if count != 1:
+    sys.exit(f"dropin_bad_views: PIN {RAISED_PIN} has {count} LAYER M5 statements, not one")
+copy_views("pin_on_m7", f"{DESIGN}.lef").write_text(lef[:pin.start()] + raised + lef[pin.end():])
+print(f"dropin_bad_views: {RAISED_PIN} raised from M5 to M7 at the same place")
 
 # Drop one port from the FF model
 liberty = (views / f"{DESIGN}_ff.lib").read_text()

@@ -75,7 +75,7 @@ to fail on a bad input (`make checks-bad`):
 | `make check-slvt` | SLVT share of the logic cells, at most 32% |
 | `make check-stall` | worst setup slack of the `out_ready` register, func mode, SS |
 | `make check-clock-tree` | insertion delay and skew of the built tree |
-| `make check-dropin` | hand-off views against the outline, the interface, the pin order and each other; the SDC views read alone and timed against the project's constraints |
+| `make check-dropin` | hand-off views against the outline, the interface, the pin order and each other; the LEF's outline and pins and the pin order against release 1.0's; the SDC views read alone and timed against the project's constraints |
 | `scripts/flow_check.py` | utilization, halos, pin sides, macro orientation, chains, layers |
 
 The design is one flat level, so there is no hierarchy to time flat.
