@@ -76,7 +76,10 @@ proc nsr_clock_cell {level master x y} {
   set index [llength [dict get $nsr_clock_cells $level]]
   set name nsr_clock_${level}_$index
   set inst [odb::dbInst_create $block [nsr_clock_master $master] $name]
-  set net [odb::dbNet_create $block $name]
+
+  # Name the net apart from its cell, since a SPEF reader takes a node of a
+  # net that shares a cell's name for a pin of that cell
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   set core [$block getCoreArea]
