@@ -463,6 +463,11 @@ proc nsr_mark_clock_structure {} {
         set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
         if {[$output getNet] ne "NULL" && ![[$output getNet] isDoNotTouch]} {
           if {[string match BUF* $master]} {
+            foreach supply {VDD VSS} {
+              if {[[$inst findITerm $supply] getNet] eq "NULL"} {
+                utl::error FLW 1011 "Clock buffer [$inst getName] has no $supply net to keep under its mark."
+              }
+            }
             $inst setDoNotTouch 1
             incr cells
           }

@@ -51,8 +51,10 @@ nsr_balance_port_clocks
 estimate_parasitics -placement
 nsr_report_figures $report "after the port registers' clocks, before repair"
 
-# Keep repair off the structure's cells and nets
+# Keep repair off the structure's cells and nets. Tie their supply pins
+# first, since global_connect leaves a marked cell alone.
 if {$::nsr_clock_structure} {
+  global_connect
   nsr_mark_clock_structure
 }
 
