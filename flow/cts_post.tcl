@@ -52,9 +52,12 @@ estimate_parasitics -placement
 nsr_report_figures $report "after the port registers' clocks, before repair"
 
 # Keep repair off the structure's cells and nets. Tie their supply pins
-# first, since global_connect leaves a marked cell alone.
+# first, since global_connect leaves a marked cell alone, and estimate
+# again, since repair refuses parasitics from before a netlist change
+# (EST-0104).
 if {$::nsr_clock_structure} {
   global_connect
+  estimate_parasitics -placement
   nsr_mark_clock_structure
 }
 
