@@ -98,6 +98,7 @@ proc nsr_swap_paths {side scene target step other_side other_scene other_target}
     set path [lindex [find_timing_paths -to $endpoint -path_delay $side -scenes $scene -group_path_count 1] 0]
     set slack [get_property $path slack]
     if {$slack >= $target} continue
+    set start_name [get_full_name [get_property $path startpoint]]
     set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -122,6 +123,30 @@ proc nsr_swap_paths {side scene target step other_side other_scene other_target}
         if {$slack >= $target} break
       } else {
         nsr_replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    # Delay the launching register's clock, leaf first, where its data
+    # path has no slower flavour left. Run 014's routed build kept a scan
+    # link from u_egress into u_conv_array at -2.0 ps at FF that way,
+    # launched from a register already in R.
+    if {$side eq "min" && $slack < $target && [get_pins -quiet $start_name] ne ""} {
+      foreach cell_name [nsr_clock_path_cells $start_name] {
+        set inst [get_cells $cell_name]
+        set master [get_property $inst ref_name]
+        set flavour [nsr_flavour $master 1]
+        if {$flavour eq ""} continue
+        set before [nsr_timing_now]
+        nsr_replace_cell $inst [lindex [get_lib_cells */$flavour] 0]
+        set now [nsr_endpoint_slack $endpoint $side $scene]
+        if {$now > $slack && [nsr_timing_holds $before]} {
+          utl::info FLW 1012 [format "%s: %s to %s above %s, hold slack at %s %.1f to %.1f ps" $cell_name \
+            $master $flavour $start_name $endpoint_name $slack $now]
+          set slack $now
+          incr swaps
+          if {$slack >= $target} break
+        } else {
+          nsr_replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        }
       }
     }
     if {$slack < $target} {
