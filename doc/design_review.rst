@@ -189,8 +189,8 @@ the placement of run 011. Its findings:
        its four columns), a buffer beside the pin drives the wire to the
        centre, and the trunk, column and tap cells are SLVT. The target
        stays the specification's.
-     - runs 013 and 014 (``make check-clock-tree`` at the tree and at
-       global route)
+     - ``make check-clock-tree``: run 013 at the tree and at global
+       route, run 014 on the extracted layout
    * - C2
      - The gate level cannot be sized equal: the two unit control gates
        drive 20 to 22 leaves over 130 to 154 um and take 52 to 83 ps to
@@ -199,7 +199,7 @@ the placement of run 011. Its findings:
      - A gate whose leaves arrive late takes its clock from its column
        instead of its tap (run 013); every gate drives one buffer of its
        own, sized for its leaves, so that all gates see the same load
-       (run 014).
+       (run 013, version B).
      - runs 013 and 014
    * - C3
      - Marking the structure against repair before the port-register
@@ -208,8 +208,8 @@ the placement of run 011. Its findings:
      - high
      - The structure is marked after the port-register step, and the
        routed ECO lifts the mark on a clock cell for its swap.
-     - run 013 (the port-register step); the routed ECO is not yet run
-       on the structure
+     - run 013 (the port-register step); run 014 (the routed ECO swaps
+       marked clock buffers for hold)
    * - C4
      - The sizing as drafted is unsound: a swap drops the parasitics of
        the net above the cell, no gate met the slew limit on the control

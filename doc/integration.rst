@@ -8,12 +8,15 @@ display compositor on its south edge. Both input streams enter on the north
 edge, and the output stream leaves on the south edge. The short east and
 west edges have no pins, so you can abut the tiles.
 
-The figures in these notes come from run 011, the routed build from
-``make signoff`` at commit ``9e9dc42``, and from ``make handoff`` on that
-build, and from run 012, which rebuilt the same layout with the same
-figures and wrote the views of release 1.0.1. The sign-off command passed
-on both. The project's own clock-tree check misses its skew and insertion
-targets, which ``signoff/pending`` lists.
+The figures in these notes come from run 014, the routed build of
+release 1.1 from ``make signoff`` at commit ``9d395cb``, and from ``make
+handoff`` on that build. The sign-off command passed on it. The project's
+own clock-tree check misses its skew and insertion targets, and the
+shift-mode SDC view misses the drop-in check's 1 ps by 1.43 ps, which
+``signoff/pending`` lists. Release 1.1 keeps release 1.0's outline, pins
+and pin order, and the drop-in check compares them with release 1.0's
+views. Its clock tree is new, so its mean clock arrival and its timing
+views differ from release 1.0's.
 
 Views
 -----
@@ -61,9 +64,12 @@ command; the views count them instead from the clock arrival at one named
 register (``-reference_pin``), the register whose early and late arrivals
 lie nearest those of the registers that the sign-off counts from at SS and
 at FF. The header of each view gives that register and the mean arrival at
-both corners. On run 012's views the register lies within 0.7 ps of
-them, and the port slacks within 0.7 ps of the project's constraints
-(``make check-dropin``). The reference holds only for the build that
+both corners. On run 014's functional view the register lies within
+0.22 ps of them, and the port slacks within 0.22 ps of the project's
+constraints (``make check-dropin``). In shift mode the timer clocks only
+the 187 registers that no gate drives, and the nearest of them lies
+2.43 ps away at SS, so time shift mode with the project's constraints
+(release 1.0's views were within 0.7 ps in both modes). The reference holds only for the build that
 wrote the view, since the clock tree moves it. At the chip level the
 timing models stand for the macro, and the budgets below give what your
 side must meet.
@@ -134,9 +140,9 @@ Clock
 The port budgets count from the mean clock arrival at the macro's
 registers, so your tree must deliver the edge to the ``clk`` pin early by
 that arrival. The neighbours' registers on the interface are then clocked
-at the same time as the macro's. Measured by ``make handoff`` on run 011
+at the same time as the macro's. Measured by ``make handoff`` on run 014
 (functional mode, extracted parasitics, an ideal edge at the pin, with the
-5% derates):
+5% derates), with release 1.0's figures (run 011) for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +150,24 @@ at the same time as the macro's. Measured by ``make handoff`` on run 011
    * - Corner
      - Mean arrival at the registers (ps)
      - Port registers, around that mean (ps)
+     - Release 1.0, mean arrival (ps)
    * - SS
+     - 289.5
+     - -27.0 to +17.8 (1,161 registers, mean 292.1)
      - 324.9
-     - -32.6 to +12.9 (1,161 registers, mean 308.6)
    * - FF
+     - 188.6
+     - -26.1 to +13.3 (1,161 registers, mean 191.3)
      - 198.7
-     - -20.4 to +11.9 (1,161 registers, mean 190.2)
 
-These figures count from the pin. Your driver's delay and slew add to
-them: with the ``BUFx2_ASAP7_75t_R`` driver of the sign-off constraints,
-the mean arrival at SS was 379.1 ps in run 011's sign-off. The ``clk`` pin
-has 11.5 fF of capacitance in the SS model.
+The tree of release 1.1 delivers the edge 35.4 ps sooner at SS and
+10.1 ps sooner at FF, so your tree must bring the edge to the ``clk``
+pin that much later than for release 1.0. These figures count from the
+pin. Your driver's delay and slew add to them: with the
+``BUFx2_ASAP7_75t_R`` driver of the sign-off constraints, the mean
+arrival at SS was 297.6 ps in run 014's sign-off (379.1 ps in run
+011's). The ``clk`` pin drives one buffer beside it and has 1.4 fF of
+capacitance in the SS model, against 11.5 fF in release 1.0.
 
 Port budgets
 ------------
@@ -261,7 +274,8 @@ edge, through one slice of the strip. Every flip-flop is a scan
 flip-flop with only an inverted output, so some chains invert, as the
 table shows. The scan check of ``make checks`` traced the lengths and
 inversions on run 011's final netlist and shifted all eight chains in
-that build.
+that build, and shifted them again on run 014's, whose chains have the
+same lengths.
 
 .. list-table::
    :header-rows: 1

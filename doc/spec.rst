@@ -574,9 +574,9 @@ Clock
 ``clk`` enters at the middle of the north edge. There are no generated
 clocks and no crossings. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``nsr_clock_gate``, with the enable on ``ENA`` and ``scan_en`` on ``SE``.
-This section plans the clock structure of release 1.1. Releases 1.0 and
-1.0.1 use the tree builder's own tree with split leaves, described in the
-record of run 011, which misses both targets below.
+This section describes the clock structure of release 1.1. Releases 1.0
+and 1.0.1 use the tree builder's own tree with split leaves, described in
+the record of run 011, which misses both targets below by far.
 
 Sinks
 ^^^^^
@@ -719,9 +719,19 @@ The targets are an insertion delay of at most 350 ps and a skew of at most
 own clock-tree check holds the layout to. At global route on run 011's
 placement the structure gave 40.0 ps of skew and 352.6 ps of insertion
 (run 013), against 185.9 ps and 505.1 ps for release 1.0's tree by the
-same check. It is not yet routed in detail, so ``make signoff`` still
-builds release 1.0's tree (``NSR_CLOCK_STRUCTURE`` in
-``flow/backend.mk``).
+same check. Routed and extracted, it gives 92.2 ps and 384.2 ps (run
+014), against 184.5 ps and 484.5 ps for release 1.0's tree, so it misses
+both targets. ``make signoff`` builds it by default
+(``NSR_CLOCK_STRUCTURE`` in ``flow/backend.mk``); 0 builds release 1.0's
+tree.
+
+The structure splits the strip by position, at the centre line and at
+the columns, and some unit interfaces cross those boundaries
+(``u_resolve`` into ``u_egress`` at the centre, the conv array's lanes
+into ``u_resolve`` across columns). Registers on both sides of such a
+boundary share less of their clock path than on release 1.0's tree, so
+hold repair after the tree meets 19% more endpoints under its margin and
+the layout has 41% more hold buffers (run 014, Hold buffers).
 
 Stall and enables
 ^^^^^^^^^^^^^^^^^

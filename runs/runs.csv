@@ -33,3 +33,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013b,5_1_grt,4.1,0.0,4.1,0,,
 013c,5_1_grt,0.5,0.0,-0.6,0,,
 013d,5_1_grt,6.2,0.0,5.0,0,,
+014a,6_final_signoff,5.4,0.0,,0,0,
+014b,6_final_signoff,5.4,0.0,-2.0,0,0,9990
+014,6_final_signoff,5.4,0.0,3.0,0,0,9990

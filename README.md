@@ -10,15 +10,15 @@ samples and the result is blended with the warped history. The block is one
 flat ASAP7 macro at 1.0 GHz with seven SRAMs, a whole-block stall from the
 registered output ready, and a weight broadcast along a 4:1 strip.
 
-![Routed layout of Londrina-NSR, run 011](doc/images/layout.png)
+![Routed layout of Londrina-NSR, run 014](doc/images/layout.png)
 
-The routed macro of run 011, 360.18 x 93.42 um, wires on M2 to M7 with the
-supply hidden: the four history banks on the west, the line buffers and
-the weight SRAM in the middle of the north edge, and the lanes on both
-sides of them.
-`signoff run` passed on this layout (run 011). The project's own
-clock-tree check still misses its targets, so the release is not signed
-off as a whole (Targets and results).
+The routed macro of release 1.1 (run 014), 360.18 x 93.42 um, wires on M2
+to M7 with the supply hidden: the four history banks on the west, the
+line buffers and the weight SRAM in the middle of the north edge, and the
+lanes on both sides of them. `signoff run --release` passed on this
+layout. The project's own clock-tree check still misses its targets, and
+the shift-mode SDC view misses the drop-in check by 1.43 ps (Targets and
+results).
 
 ## Documents
 
@@ -29,7 +29,7 @@ off as a whole (Targets and results).
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | placing the macro in the display engine: views, pins, supply, clock, budgets, reset, scan |
 | `doc/test_plan.rst` | bench runs and checks, the reset inside a packet, the surviving mutants |
-| `doc/release_1.0.rst`, `doc/release_1.0.1.rst` | what each release holds, how its views are built, what stays open |
+| `doc/release_1.0.rst`, `doc/release_1.0.1.rst`, `doc/release_1.1.rst` | what each release holds, how its views are built, what stays open |
 | `runs/` | run table (`runs/runs.csv`) and a record of each run that decided something |
 
 ## Building and testing
@@ -74,7 +74,7 @@ to fail on a bad input (`make checks-bad`):
 | `make check-scan` | shift through all eight chains on the netlist after stitching |
 | `make check-slvt` | SLVT share of the logic cells, at most 32% |
 | `make check-stall` | worst setup slack of the `out_ready` register, func mode, SS |
-| `make check-clock-tree` | insertion delay and skew of the built tree |
+| `make check-clock-tree` | insertion delay and skew of the built tree; refuses a database whose nets share a cell's name, which the SPEF reader misreads |
 | `make check-dropin` | hand-off views against the outline, the interface, the pin order and each other; the LEF's outline and pins and the pin order against release 1.0's; the SDC views read alone and timed against the project's constraints |
 | `scripts/flow_check.py` | utilization, halos, pin sides, macro orientation, chains, layers |
 
@@ -113,77 +113,66 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Run 011 is `make signoff` from a clean clone of commit `9e9dc42`: the
-frozen RTL from synthesis to GDS with the routed ECO, the whole `signoff
-run` (both modes at SS, TT and FF), the hand-off views and `make checks`.
-Its detailed route ran out of memory once and was run again in the same
-build with a swap file (`runs/011_closure.rst`). The sign-off command
-gave **SIGNOFF PASS** (28 checks passed, six not applicable). The
-project's own clock-tree check still misses its skew and insertion
-targets, so `make checks` fails on that check alone and the design is
-not released as signed off (`doc/release_1.0.rst`), although `signoff
-run --release` on the same build also gave SIGNOFF PASS. `make checks` in
-run 011 stopped at that failure before the drop-in check, which was then
-run on the same build and passed; `make signoff` now runs the checks
-with `-k`, so one failure no longer hides the others. Figures marked as
-estimates rest on the SRAMs' typical-only Liberty views.
+Release 1.1 is run 014: `make signoff FLOW_CPUS=0-11 FLOW_THREADS=12
+JOBS=12 SIGNOFF_FLAGS=--record` from a clean clone of commit `9d395cb`, on
+15 cores and 47 GiB with no swap space (`runs/014_release_1_1.rst`). It
+builds the frozen RTL from synthesis to GDS with the clock structure of
+`doc/spec.rst` (Clock) and the routed ECO, runs the whole `signoff run`
+(both modes at SS, TT and FF), the hand-off views and `make checks`. The
+sign-off command gave **SIGNOFF PASS** (28 checks passed, six not
+applicable), and `signoff run --release` on the same build also gave
+SIGNOFF PASS (29 passed, the record check among them). `make signoff`
+ended non-zero on two of the project's own checks, the clock tree and the
+shift-mode SDC view, which `signoff/pending` lists. The whole run took
+1 h 27 min, 27 min of it in the detailed route on 8 threads, whose peak
+was 23.6 GiB. Figures marked as estimates rest on the SRAMs'
+typical-only Liberty views. The table is from the `--release` run of
+run 014 at `9d395cb`, except where an own check is named.
 
-Run 012 repeated `make signoff` from a clean clone of the release 1.0
-record (`e137d9a`) with the same settings and gave every figure below
-again (`runs/012_release_1_0_1.rst`). It took 2 h 46 min on 15 cores and
-47 GiB with a swap file, 1 h 56 min of it in the detailed route, whose
-peak was 45.4 GiB. The time varies with the host: the detailed route of
-the same build has taken over four hours on another host of the same
-kind. Release 1.0.1 (`doc/release_1.0.1.rst`) ships this layout with SDC
-views that stand alone.
-
-| Target | Specification | Measured in run 011 | State |
+| Target | Specification | Measured in run 014 | State |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz, SS, 5% derates, 30 ps uncertainty | WNS +2.9 ps at SS, +185.1 ps at TT, +253.1 ps at FF (func, extracted); paths through the SRAMs are estimates | met |
-| Hold | at SS, TT and FF | +14.3 ps at SS, +7.8 ps at TT, +2.9 ps at FF (func and shift) | met |
-| Clock-pin slew | at most 60 ps at TT | 48.4 ps | met |
-| Port skew | port registers within 50 ps of the mean arrival | 32.6 ps at SS, 24.6 ps at TT, 20.4 ps at FF (1,161 registers) | met |
-| Slew and capacitance | the libraries' limits | worst slew 0.303 ns against 0.32 at SS, worst load 13.9 fF against 23.0 | met |
-| Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | skew 184.5 ps, insertion 484.5 ps, extracted (`make check-clock-tree`); 217.6 and 537.4 ps in run 009 | missed |
-| Stall register setup slack | reported | +79.3 ps, extracted (`make check-stall`) | recorded |
+| Clock, setup | 1.0 GHz, SS, 5% derates, 30 ps uncertainty | WNS +5.4 ps at SS, +202.3 ps at TT, +267.9 ps at FF (func, extracted); paths through the SRAMs are estimates | met |
+| Hold | at SS, TT and FF | +7.0 ps at SS, +3.8 ps at TT, +3.0 ps at FF (func and shift) | met |
+| Clock-pin slew | at most 60 ps at TT | 41.1 ps | met |
+| Port skew | port registers within 50 ps of the mean arrival | 27.0 ps at SS (1,161 registers) | met |
+| Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | skew 92.2 ps, insertion 384.2 ps, extracted (`make check-clock-tree`); release 1.0 gave 184.5 and 484.5 ps | missed |
+| Stall register setup slack | reported | +121.3 ps, extracted (`make check-stall`) | recorded |
 | Throughput | `row_cycles * LANES / 66` at most 334.56 | 1757.5 x 12 / 66 = 319.5 (bench `workload`) | met |
 | Bench against the model | bit-exact | 14 of 14 bench items on the RTL; the synthesized and final netlists from three random starts and all ones (gatesim 22 of 22) | met |
 | Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 (survivors 9, 14, 102, 103, 107 and 111, argued in `doc/test_plan.rst`) | met |
-| RTL against the netlist | proved (`signoff` rtl) | 7 of 7; 13,598 of 13,622 registers' next states proved, no difference in 64 random runs | met |
-| Cells | about 50,000 (`LANES` 12 to 20) | 56,351 after synthesis, 61,378 placed after routing | over, at the lowest `LANES` (12) |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 (survivors argued in `doc/test_plan.rst`) | met |
+| RTL against the netlist | proved (`signoff` rtl) | 7 of 7 | met |
+| Cells | about 50,000 (`LANES` 12 to 20) | 56,351 after synthesis, 60,351 placed after routing | over, at the lowest `LANES` (12) |
 | Outline | 4:1, at least 326 rows; die 33,648 um2 at the freeze | die 360.18 x 93.42 um (33,648 um2), core 355.86 x 89.10 um, 330 rows | met |
-| Utilization | 53% at the floorplan | 52.90% at the floorplan, 55.8% after routing | met |
-| SLVT share | at most 32% of cells | 10.6% of the logic cells of the final netlist (`make check-slvt`) | met |
+| Utilization | 53% at the floorplan | 52.90% at the floorplan, 55.2% after routing | met |
+| SLVT share | at most 32% of cells | 11.3% of the logic cells of the final netlist (`make check-slvt`) | met |
 | Scan | eight chains within 10%, shifted on the final netlist | 1,687 and 1,688 flip-flops; all eight shift bit-exact on the final netlist (`make check-scan`) | met |
-| Routing | M2 to M7, no overflow, no marker | no overflow; 0 markers after 1 h 56 min on 12 threads | met |
-| Power | reported, SRAMs at 3 mW and 2 mW | 57.4 mW on the workload (37.8 mW in the SRAMs, 7.4 mW clock, 1.0 mW leakage), an estimate | recorded |
-| Static IR drop | at most 3% per rail | VDD 1.99%, VSS 1.97% (3.33% and 3.54% in run 009), an estimate | met |
-| DRC | clean | no marker in the judged rules (74 of 370 windows) | met |
+| Routing | M2 to M7, no overflow, no marker | no overflow; 0 markers after 27 min on 8 threads | met |
+| Power | reported, SRAMs at 3 mW and 2 mW | 56.8 mW on the workload (37.8 mW in the SRAMs, 6.8 mW clock, 1.1 mW leakage), an estimate | recorded |
+| Static IR drop | at most 3% per rail | 2.32%, an estimate | met |
+| DRC | clean | no marker in the judged rules | met |
 | LVS | every pin on its net | 7 of 7 (metal and vias traced, as the kit has no LVS deck) | met |
 | Antennas | clean | the kit has no antenna rules | N/A |
-| Hand-off views | drop in at the outline and pins; SDC views that stand alone | `make check-dropin` passes on run 012's views, with the SDC views' port slacks within 0.7 ps of the project's constraints in both modes at SS and FF; `make check-dropin-bad` fails on its four bad inputs, as it must | met |
+| Hand-off views | drop in at release 1.0's outline, pins and pin order; SDC views that stand alone | `make check-dropin`: the LEF and the pin order equal to release 1.0's; the functional SDC view within 0.22 ps of the project's constraints at SS and FF; the shift view 2.43 ps apart at SS, against 1 ps | shift view missed |
 
-`runs/signoff.csv` holds run 011's main figures, written by `signoff run
+`runs/signoff.csv` holds run 014's main figures, written by `signoff run
 --record` in that run; the `record` check compares later runs with it.
-`doc/images/layout_units.png` shows run 011's cells by unit.
+`doc/images/layout_units.png` shows run 014's cells by unit, and
+`runs/images/014_clock_release_1_1.png` its clock network alone.
 
-Closed since run 009: the static drop (the grid has no M8 straps, whose
-crossings cut the M9 straps in the drop analysis), the slew of the
-conv array's bias-pair select (a fanout limit of 64), and the port skew
-(the routed ECO brings port registers within 35 ps of the mean). Open:
-the clock tree's own targets, after four structural attempts (run 010),
-with its figure and cause in `signoff/pending`. A clock structure planned
-from the floorplan (`doc/spec.rst`, Clock; `flow/clock_structure.tcl`)
-gave 40.0 ps of skew and 352.6 ps of insertion at global route on the
-same placement, against 185.9 and 505.1 ps for the tree above by the same
-check, with 12.3 to 12.9 mW in the clock group against 16.4 mW and 40%
-more hold buffers (`runs/013_clock_structure.rst`). It is not yet routed, so `make signoff`
-still builds the tree above.
+Against release 1.0 (run 011), the clock structure takes a third of the
+clock cells out (1,867 against 2,805), recovers 0.6 mW of clock power on
+the workload, halves the skew and takes 100 ps off the insertion delay,
+with more setup margin (+5.4 against +2.9 ps). It needs 41% more hold
+buffers (2,981 against 2,115), because it splits some unit interfaces by
+position (`runs/014_release_1_1.rst`, Hold buffers). It met the skew
+target at global route on placement parasitics (40.0 ps) and lost it in
+routing.
 
-Known weaknesses: setup at SS ends with 2.9 ps to spare after the routed
-ECO, and hold at FF with 2.9 ps, so small changes can need the ECO again.
-The detailed route needs about 45 GiB at 12 threads, 20 GiB of it in its
-stubborn-tiles iteration, which works on 31 markers between signal wires
-and the supply's via stacks on M3 (run 012). The argument for
-mutant 111 rests on a measured cycle gap, not a proof.
+Known weaknesses: hold at FF ends with 3.0 ps to spare after the routed
+ECO and setup at SS with 5.4 ps, so small changes can need the ECO again.
+The detailed route needs about 24 GiB on 8 threads; its memory doubles in
+its stubborn-tiles iteration, which works on about 24 markers between
+signal wires and the supply's via stacks on M3. `make check-dropin-bad`
+was not run on the release build. The argument for mutant 111 rests on a
+measured cycle gap, not a proof.
