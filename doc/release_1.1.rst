@@ -120,7 +120,9 @@ Open items
 
 - The clock tree's own targets, above. The structure met the skew target
   at global route on placement parasitics (40.0 ps) and lost it in
-  routing.
+  routing, mostly on about 20 lower-level clock nets whose loads lie on
+  both sides of an SRAM and which the router takes around it (run 014,
+  Clock tree on the extracted layout).
 - The shift-mode SDC view, above.
 - The structure needs 41% more hold buffers than release 1.0's tree. The
   new hold misses lie on unit interfaces that its trunk halves and

@@ -146,6 +146,75 @@ specification's own targets on the extracted layout, and it does not
 recover hold-buffer area: the final netlist has 2,981 hold buffers
 against 2,115 (see Hold buffers below).
 
+Clock tree on the extracted layout
+----------------------------------
+
+The structure gave 312.6 to 352.6 ps at global route on placement
+parasitics and gives 292.0 to 384.2 ps routed and extracted (SS, late
+derate, the clock-tree check's own figures on both databases). Each clock
+cell's output arrival was compared between run 013d's global route and
+this build's final database, by cell name (no cell moved, and the routed
+ECO changed the flavour of eight leaves and drivers, none on the paths
+below). Extracted minus estimated, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Output arrival, least / median / most
+   * - Pin buffer and trunk centre
+     - 2
+     - -2.6, -6.0
+   * - Trunk halves
+     - 2
+     - -11.1 / -8.1 / -5.1
+   * - Columns
+     - 8
+     - -16.3 / -9.6 / +2.2
+   * - Taps
+     - 75
+     - -23.4 / -7.6 / +14.8
+   * - Gates
+     - 279
+     - -25.5 / -7.1 / +16.3
+   * - Drivers
+     - 337
+     - -29.0 / -7.0 / +34.0
+   * - Leaves
+     - 1,162
+     - -30.3 / -6.6 / +45.6
+   * - Sinks
+     - 13,508
+     - -30.3 / -6.8 / +50.8
+
+Two effects spread the arrivals:
+
+- The late tail comes from about 20 lower-level nets (12 drivers, 3
+  leaves, a tap and column 1) whose loads lie on both sides of an SRAM.
+  The SRAMs block M1 to M4, so the router goes around them, while the
+  estimate takes a straight wire across: these nets are 1.5 to 2.5 times
+  as long as estimated. They lie above 108 of the 166 sinks later than
+  352.6 ps. On the latest sink, ``u_conv_array.g_lane[3].u_lane.result[0]``
+  (333.4 ps estimated, 384.2 ps extracted), ``nsr_clock_tap_43`` runs
+  64 um against 26 um under the weight SRAM, the driver
+  ``nsr_clock_driver_240``, a ``BUFx2``, runs 87 um against 53 um and
+  takes 72.9 ps against 55.2 ps at 20.0 fF against 12.7 fF, and its
+  leaf's input slew rises from 88 to 135 ps. Without the sinks behind
+  these nets the latencies would span 292.0 to 354.4 ps.
+- The early side comes from less capacitance than the estimate's
+  0.172 fF/um on the sparse upper wires: 0.098 to 0.167 fF/um on the
+  columns (median 0.124), about 0.8 of the estimate on the taps and gates,
+  and the trunk's runs on M6. Columns 0 to 3, 6 and 7 arrive 7 to 16 ps
+  early, columns 4 and 5 (the east lanes) 2 ps late.
+
+The fixes that follow are to split tap, driver and leaf groups at the
+SRAMs' edges, to size the lower levels again on global-route parasitics
+(``estimate_parasitics -global_routing``) so that the detours are seen,
+and to estimate the upper levels' wires with the values extracted here.
+None was tried in this release. The comparison was made with one-off
+scripts that the project does not keep.
+
 Time and memory
 ---------------
 
@@ -539,7 +608,11 @@ Not checked, or open
 - The clock tree misses both of the specification's own targets on the
   extracted layout (92.2 ps of skew, 384.2 ps of insertion), although it
   met the skew target at global route. The item stays in
-  ``signoff/pending`` with these figures.
+  ``signoff/pending`` with these figures and their cause.
+- The level-by-level comparison of the clock tree was made with one-off
+  scripts that the project does not keep, so it cannot be rebuilt from
+  the repository as it stands. Hold, the FF corner and the fall edge were
+  not compared.
 - The shift-mode SDC view lies 2.43 ps from the project's constraints at
   SS, against the drop-in check's 1 ps. A version of
   ``flow/handoff_sdc.tcl`` that also offered the structure's buffer
