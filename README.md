@@ -92,8 +92,8 @@ Other targets:
 | `make -f flow/flow.mk flow-units` | a synthesis with each unit kept as its own module, and the cells by unit that `doc/spec.rst` (Size) gives |
 | `make -f flow/flow.mk flow-outline` | recomputes the outline and pin order from a new synthesis |
 | `make -f flow/flow.mk flow-sources` | rewrites the supply sources of `signoff/londrina_nsr.toml` from the floorplan's M9 straps |
-| `make -f flow/backend_flow.mk route-cts route-grt route-detail route-eco route-final route-image` | the back end stage by stage on the last placement: clock tree with the wide leaf nets split and the port registers brought to the mean arrival, global and detailed route, the routed ECO (threshold-voltage swaps for the last setup and hold misses, on extracted parasitics, with no cell moved and no wire changed), final report and GDS, layout pictures |
-| `make signoff` | from a clean `build/release`: the flow to GDS with the routed ECO, `signoff run signoff/londrina_nsr.toml` (every check, both modes, SS, TT and FF), the hand-off views and `make checks` on that build; pass `FLOW_CPUS`, `FLOW_THREADS` and `JOBS` for the machine, and `SIGNOFF_FLAGS=--record` after a change that moves the figures |
+| `make -f flow/backend_flow.mk route-cts route-grt route-detail route-eco route-final route-image` | the back end stage by stage on the last placement: clock tree (the structure of `flow/clock_structure.tcl`, or release 1.0's tree with its wide leaf nets split when `NSR_CLOCK_STRUCTURE=0`) and the port registers brought to the mean arrival, global and detailed route, the routed ECO (threshold-voltage swaps on the data path or on the clock buffers above a launching register for the last setup and hold misses, on extracted parasitics, with no cell moved and no wire changed), final report and GDS, layout pictures |
+| `make signoff` | from a clean `build/release`: the flow to GDS with the routed ECO, `signoff run signoff/londrina_nsr.toml` (every check, both modes, SS, TT and FF), the hand-off views and `make checks` on that build; pass `FLOW_CPUS`, `FLOW_THREADS` and `JOBS` for the machine, and `SIGNOFF_FLAGS=--record` after a change that moves the figures; the detailed route runs on `NSR_DRT_THREADS` (8), which kept its peak at 23.6 GiB in run 014 |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC of both modes, pin order) from the routed build in `build/release` into `build/release/handoff` (integration notes, Views) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
