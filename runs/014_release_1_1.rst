@@ -628,7 +628,8 @@ Not checked, or open
 - The router's memory was measured on 8 threads only.
 - The trunk-half boundary at the strip's centre and the column boundaries
   were not moved to unit interfaces, which the hold trace points to.
-- ``make check-dropin-bad`` was not run on this build. Its four older
-  bad inputs were seen to fail on run 012's views, and the new one (a pin
-  moved from M5 to M7) was run by hand on the same views and failed on
-  the comparison with release 1.0's LEF alone.
+- ``make check-dropin-bad`` was not run on this build's views, whose
+  shift-mode miss would add a failure to every bad copy. On run 012's
+  views it failed the check on all five bad inputs as it must, the new
+  one (``in_ready`` moved from M5 to M7) on the comparison with release
+  1.0's LEF alone.

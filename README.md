@@ -174,5 +174,6 @@ ECO and setup at SS with 5.4 ps, so small changes can need the ECO again.
 The detailed route needs about 24 GiB on 8 threads; its memory doubles in
 its stubborn-tiles iteration, which works on about 24 markers between
 signal wires and the supply's via stacks on M3. `make check-dropin-bad`
-was not run on the release build. The argument for mutant 111 rests on a
-measured cycle gap, not a proof.
+was run on run 012's views, not on the release build's, and failed the
+check on all five bad inputs, as it must. The argument for mutant 111
+rests on a measured cycle gap, not a proof.
