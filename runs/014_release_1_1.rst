@@ -367,14 +367,15 @@ What takes the memory
 ^^^^^^^^^^^^^^^^^^^^^
 
 The router holds about 11 GiB through its first six iterations. The
-first iteration alone held 10.5 GiB on 3 threads and 10.6 GiB on 8, so
+first iteration alone held 10.5 GiB on 3 threads and 10.6 to 10.7 GiB on 8, so
 the thread count matters little there. After the fifth iteration 24
 markers are left, 23 of them on M3 between a signal wire and a VDD or VSS
-via stack, like the 31 of run 012. The router then works in
-stubborn-tiles iterations, which route a larger window around each
-marker, and its memory doubles within the first of them: from 10.7 to
-22.7 GiB here, and from 22.3 to 45.4 GiB on 12 threads in run 012. It
-does not give that memory back until it ends. Eight threads keep the
+via stack, like the 31 of run 012. The router then turns to its
+stubborn-tiles iterations, and its memory doubles within the first of
+them: from 10.8 to 22.6 GiB here (23.6 GiB at the peak), and from 22.3 to
+45.4 GiB on 12 threads in run 012. It does not give that memory back
+until it ends. Why those iterations take so much memory was not traced
+into the router. Eight threads keep the
 peak near 24 GiB, half the machine. Other thread counts were not tried.
 
 Hold buffers
