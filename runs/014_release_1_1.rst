@@ -355,13 +355,14 @@ run 012:
      - 0
      - 282
 
-Four fifths lie on M2 and M3, where the cells' pins are reached, and half
-of all markers are ends of one net's own wires. They follow the cell
-density: 1,000 to 1,650 in each 20 um of the lanes (x from 120 to 360 um),
-230 to 680 in the history-bank column, and 356 (2.3%) within 3 um of an
-SRAM. No region stands out beyond its cell density, so no local cause was
-found in placement or global route, and nothing was changed there. The
-next three iterations take them to 80.
+Of them, 86% lie on M2 and M3, where the cells' pins are reached, and
+half name a single net. They spread over the logic rather than gathering
+in one place: 550 to 1,650 in each 20 um strip from x = 120 to 360 um
+(most over 1,000, fewest beside the line buffers and the weight SRAM),
+34 to 680 in the history-bank column, and only 356 (2.3%) within 3 um of
+an SRAM. The strips were not compared with their cell counts. No local
+cause was found in placement or global route, and nothing was changed
+there. The next three iterations take them to 80.
 
 What takes the memory
 ^^^^^^^^^^^^^^^^^^^^^
