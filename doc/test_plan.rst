@@ -47,7 +47,9 @@ Runs
    * - ``edges``
      - Motions of plus and minus 112 and beyond on the halo columns and the
        first and last rows, a tile of one row, noise history, saturating
-       layers, kernels that are all zero or all 255.
+       layers, kernels that are all zero or all 255, and sample rows of 1,
+       17, 25 and 32 beats, one of them the last row of its tile with a
+       configuration packet and another tile behind it.
    * - ``ready_wait``
      - ``out_ready`` low for 2,000 cycles from reset and again in mid-tile.
        Both input buffers must fill.

@@ -208,14 +208,16 @@ class Case:
     def add(self, beats):
         self.phase.in_beats += beats
 
-    def tile(self, tile, inside=None):
-        """Send a tile; inside maps a row index to packets sent before that row."""
+    def tile(self, tile, inside=None, lengths=None):
+        """Send a tile; inside maps a row index to packets sent before that row,
+        and lengths maps a row index to the payload length of its packet."""
         inside = inside or {}
+        lengths = lengths or {}
         self.phase.tiles.append((tile.height, len(self.phase.in_beats)))
         self.add(m.tile_start_packet(tile.height))
         for r, row in enumerate(tile.rows):
             self.add(inside.get(r, []))
-            self.add(m.sample_row_packet(row))
+            self.add(m.sample_row_packet(row, lengths.get(r, m.ROW_PAYLOAD_BEATS)))
         self.phase.hist_beats += m.history_beats(tile)
 
     def reset(self):
@@ -439,6 +441,15 @@ def case_edges():
     set_edge_motion(tile)
     case.add(full_load(make_config(rng, tile, style="step")))
     case.tile(tile)
+
+    # rows shorter than 33 beats, one of them the last row of its tile,
+    # then a configuration packet and another tile behind it
+    tile = make_tile(rng, 4)
+    case.add(full_load(make_config(rng, tile)))
+    case.tile(tile, lengths={0: 25, 1: 1, 3: 32})
+    tile = make_tile(rng, 2)
+    case.add(full_load(make_config(rng, tile)))
+    case.tile(tile, lengths={1: 17})
     return case
 
 

@@ -336,9 +336,10 @@ def tile_start_packet(height):
     return [header(KIND_TILE_START, 0, 0, height)]
 
 
-def sample_row_packet(row):
-    beats = [header(KIND_SAMPLE_ROW, 0, ROW_PAYLOAD_BEATS)]
-    for k in range(ROW_PAYLOAD_BEATS):
+def sample_row_packet(row, length=ROW_PAYLOAD_BEATS):
+    """A sample row packet; a length below 33 carries only the first columns."""
+    beats = [header(KIND_SAMPLE_ROW, 0, length)]
+    for k in range(length):
         color0, motion0 = row[2 * k]
         color1, motion1 = row[2 * k + 1]
         beats.append(color0 | (motion0 << 32) | (color1 << 64) | (motion1 << 96))
@@ -427,10 +428,13 @@ class Block:
                 self.open_tile = Tile(height, [], unpack_history(history, height))
                 self.open_config = self.registers.decode()
             elif kind == KIND_SAMPLE_ROW:
-                if length != ROW_PAYLOAD_BEATS:
-                    raise ValueError(f"sample row at beat {position - 1 - length} has length {length}")
-                if self.open_tile is not None:
-                    self.open_tile.rows.append(unpack_row(payload))
+                # Beats beyond the 33rd carry no pixels, the columns that a
+                # shorter row does not carry are color 0 and motion 0, and a
+                # row of length 0 is not counted.
+                if self.open_tile is not None and length != 0:
+                    beats = list(payload[:ROW_PAYLOAD_BEATS])
+                    beats += [0] * (ROW_PAYLOAD_BEATS - len(beats))
+                    self.open_tile.rows.append(unpack_row(beats))
                     if len(self.open_tile.rows) == self.open_tile.height:
                         outputs += run_tile(self.open_config, self.open_tile)
                         self.tiles.append((self.open_config, self.open_tile))

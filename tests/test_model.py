@@ -350,6 +350,36 @@ def test_stream_ignores_unknown_kinds_and_stray_rows():
     assert out == m.run_tile(config, tile)
 
 
+def test_stream_follows_sample_row_length():
+    rng = random.Random(12)
+    config = random_config(rng)
+    tile = small_tile(rng, 3)
+    setup = m.config_packet(m.DEST_CONV, m.conv_writes(config))
+    setup += m.config_packet(m.GROUP_SIGMOID, m.sigmoid_writes(config.blend))
+    setup += m.config_packet(m.DEST_KERNEL, m.sigmoid_writes(config.kernel))
+    # row 0 carries 25 beats, row 1 one beat, the last row 32 beats; a row
+    # of length 0 comes first and is not counted; a row of 40 beats is
+    # cut to its first 33
+    lengths = (25, 1, 32)
+    stream = m.tile_start_packet(3) + [m.header(m.KIND_SAMPLE_ROW, 0, 0)]
+    for row, length in zip(tile.rows, lengths):
+        stream += m.sample_row_packet(row, length)
+    padded = m.Tile(3, [row[:2 * length] + [(0, 0)] * (66 - 2 * length) for row, length in zip(tile.rows, lengths)],
+                    tile.history)
+    block = m.Block()
+    out = block.run(setup + stream, m.history_beats(tile))
+    assert len(out) == 3 * 64
+    assert out == m.run_tile(config, padded)
+
+    long_row = m.sample_row_packet(tile.rows[0])
+    long_row[0] = m.header(m.KIND_SAMPLE_ROW, 0, 40)
+    long_row += [rng.randrange(1 << 128) for _ in range(7)]
+    single = m.Tile(1, tile.rows[:1], tile.history[:2])
+    block = m.Block()
+    out = block.run(setup + m.tile_start_packet(1) + long_row, m.history_beats(single))
+    assert out == m.run_tile(config, single)
+
+
 def test_output_beat_layout():
     rng = random.Random(11)
     config = random_config(rng)
