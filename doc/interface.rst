@@ -138,6 +138,8 @@ rows of a tile are counted from its tile start; a tile closes after ``H``
 sample rows. The parser always follows the ``length`` field: payload
 beats of a sample row beyond the 33rd are consumed without pixels, a
 shorter row still counts as a row, and a row of length 0 is not counted.
+The columns that a shorter row does not carry are taken as color 0 and
+motion 0.
 A tile start with ``H`` = 0 is consumed and ignored.
 
 A configuration packet's payload beats are register writes:

@@ -248,7 +248,9 @@ Units and data flow
      - ready register (stall root), skid buffer, output register
 
 The ingress parses packets, sends configuration writes to the units and
-passes each sample row, pixel by pixel, to feature assembly. Feature
+passes each sample row, pixel by pixel, to feature assembly; it sends
+all 66 columns of every counted row, as color 0 and motion 0 where a row
+shorter than 33 beats carries none. Feature
 assembly clamps the motion, asks the warp for the feature warp, computes
 the eight features and writes them, with the color, into the line buffer.
 The history fill writes the previous frame into the warp's banks. The

@@ -33,11 +33,12 @@ module nsr_ingress
   localparam int DEPTH = 4;
   localparam logic [5:0] ROW_BEATS = 6'd33;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PARSE_HEADER,
     PARSE_CONFIG,
     PARSE_ROW,
-    PARSE_SKIP
+    PARSE_SKIP,
+    PARSE_FILL
   } parse_state_t;
 
   logic rst_q;
@@ -74,6 +75,10 @@ module nsr_ingress
   logic payload_take;
   logic last_payload;
   logic row_beat_has_pixels;
+  logic last_pixel_beat;
+  logic fill_row;
+  logic fill_done;
+  logic row_done;
   logic pix_take;
   logic cfg_issue;
   parse_state_t header_next;
@@ -165,14 +170,17 @@ module nsr_ingress
     end
   end
 
-  // Send two pixels from each row beat
+  // Send two pixels from each row beat. After the last beat of a row
+  // shorter than 33 beats, send the columns that it does not carry as
+  // color 0 and motion 0, without taking beats from the buffer.
   assign row_beat_has_pixels = (beat_index != ROW_BEATS);
-  assign pix_valid = (state == PARSE_ROW) & head_valid & row_beat_has_pixels;
+  assign last_pixel_beat = (beat_index == ROW_BEATS - 6'd1);
+  assign pix_valid = ((state == PARSE_ROW) & head_valid & row_beat_has_pixels) | (state == PARSE_FILL);
   assign pix_take = pix_valid & pix_ready & ~stall;
   assign pix_row = row_count;
   assign pix_col = {beat_index, pixel_half};
-  assign pix_color = pixel_half ? head[95:64] : head[31:0];
-  assign pix_motion = pixel_half ? head[127:96] : head[63:32];
+  assign pix_color = (state == PARSE_FILL) ? 32'd0 : (pixel_half ? head[95:64] : head[31:0]);
+  assign pix_motion = (state == PARSE_FILL) ? 32'd0 : (pixel_half ? head[127:96] : head[63:32]);
 
   // Consume payload beats
   always_comb begin
@@ -186,6 +194,9 @@ module nsr_ingress
   end
 
   assign last_payload = (remaining == 16'd1);
+  assign fill_row = row_beat_has_pixels & ~last_pixel_beat;
+  assign fill_done = (state == PARSE_FILL) & pix_take & pixel_half & last_pixel_beat;
+  assign row_done = ((state == PARSE_ROW) & payload_take & last_payload & ~fill_row) | fill_done;
   assign cfg_issue = (state == PARSE_CONFIG) & payload_take;
   assign pop = header_take | payload_take;
 
@@ -227,12 +238,20 @@ module nsr_ingress
           beat_index <= beat_index + 6'd1;
         end
         if (last_payload) begin
+          state <= ((state == PARSE_ROW) && fill_row) ? PARSE_FILL : PARSE_HEADER;
+        end
+      end
+
+      if ((state == PARSE_FILL) && pix_take && pixel_half) begin
+        beat_index <= beat_index + 6'd1;
+        if (last_pixel_beat) begin
           state <= PARSE_HEADER;
         end
       end
 
-      // Count rows and close the tile after its last row
-      if ((state == PARSE_ROW) && payload_take && last_payload) begin
+      // Count rows, once all 66 columns have gone to feature assembly, and
+      // close the tile after its last row
+      if (row_done) begin
         row_count <= row_count + 1'b1;
         if (row_count + 1'b1 == tile_rows_q) begin
           tile_open_q <= 1'b0;
