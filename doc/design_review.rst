@@ -159,7 +159,7 @@ narrower condition of use, low where no output changes.
        comes.
      - high
      - The parser's state and the input buffer are control state and are
-       reset. Beats accepted before the reset reaches the ingress are
+       reset. Beats transferred at edges 1 and 2 of the reset are
        discarded, and the sources restart with a tile-start packet.
      - ``reset_mid``, which prints the packet and beat at which its
        mid-traffic reset falls and fails when the reset falls between

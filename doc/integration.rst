@@ -228,8 +228,8 @@ it is sampled low as edge 1, every unit is in reset from edge 2 until the
 second edge at which ``rst_n`` is sampled high. During reset ``in_ready``,
 ``hist_ready`` and ``out_valid`` are low. In the first cycle after reset,
 ``in_ready`` and ``hist_ready`` are high and a beat offered in that cycle
-is accepted. Beats transferred while ``rst_n`` is already low but before
-the reset has reached the unit (at edge 1) are discarded. ``out_ready`` may
+is accepted. Beats transferred at edges 1 and 2 are discarded, also when
+``rst_n`` is sampled high again at edge 2. ``out_ready`` may
 stay low throughout a reset.
 
 After a reset both input streams start again from the beginning of a

@@ -116,7 +116,8 @@ payload beats.
    * - 10:0
      - frame height ``H`` in input rows, 1 to 2047 (tile start only)
 
-A tile start has no payload. A sample row has 33 payload beats, which hold
+A tile start has no payload, and the parser skips any payload beats that
+its length gives. A sample row has 33 payload beats, which hold
 columns -1 to 64 of the next row in order, two pixels a beat:
 
 .. list-table:: Sample-row payload beat ``k`` (0 to 32)
@@ -140,7 +141,9 @@ beats of a sample row beyond the 33rd are consumed without pixels, a
 shorter row still counts as a row, and a row of length 0 is not counted.
 The columns that a shorter row does not carry are taken as color 0 and
 motion 0.
-A tile start with ``H`` = 0 is consumed and ignored.
+A tile start with ``H`` = 0 is consumed and ignored. Bits that no table
+lists are ignored, and so are the destination and ``H`` fields in packets
+of the other kinds.
 
 A configuration packet's payload beats are register writes:
 
@@ -265,8 +268,11 @@ until the second edge at which ``rst_n`` is sampled high.
      - low in operation
      - low in operation
 
-Beats accepted before the reset reaches the unit, in the cycles in which
-``rst_n`` is already low, are discarded. After a reset the sources start
+Beats transferred at edges 1 and 2 are discarded, also when ``rst_n`` is
+sampled high again at edge 2. A reset keeps an in-order prefix of the
+configuration writes transferred before edge 1, which may end inside a
+packet, so send the whole configuration again after a reset that may have
+cut one. After a reset the sources start
 again with a tile-start packet, and the history with row 0 of the frame.
 ``out_ready`` may be low throughout a reset: the reset reaches every
 register behind a closed clock gate regardless.

@@ -390,8 +390,9 @@ its center while it is in row ``r0``, and ``l + 3`` after the crossing.
 With 16 lanes a row is exactly four segments. Two halo columns per row add
 41 cycles of front-end work, so the planned rate is 1.0e9 x 64 / 1353 =
 47.3 M pixels per second, a margin of 1.5 over the display's need.
-The sustained workload measures the mean cycles per tile row
-(``row_cycles``), and the specification's throughput goal is
+The sustained workload, one tile of 16 rows with ``out_ready`` high,
+measures ``row_cycles``, the mean number of cycles between the last output
+beats of rows 4 and 12, and the specification's throughput goal is
 ``row_cycles * LANES / 66`` at most 334.56.
 
 Memories
@@ -553,9 +554,9 @@ Reset
 ~~~~~
 
 ``rst_n`` is synchronous. It is captured by a register beside its pin and
-passes through one more register in each unit, so a unit is in reset from
-the second edge at which ``rst_n`` is sampled low until the second edge at
-which it is sampled high. Reset clears control state only; datapath and
+passes through one more register in each unit. Counting the first edge
+at which ``rst_n`` is sampled low as edge 1, a unit is in reset from edge
+2 until the second edge at which ``rst_n`` is sampled high. Reset clears control state only; datapath and
 configuration registers have no reset. Every clock-gate and register
 enable is ``reset or (active and not stalled)``, so reset reaches registers
 behind closed gates even while ``out_ready`` is low, and every SRAM enable
@@ -563,11 +564,11 @@ is low during reset. There is no asynchronous reset, since ASAP7's scan
 flip-flops have none.
 
 While a unit is in reset, its port's ready or valid output is low:
-``in_ready``, ``hist_ready`` and ``out_valid`` are low from the second
-edge after ``rst_n`` is sampled low. They may rise in the first cycle
-after the unit's reset ends, and a transfer in that cycle is accepted. A
-beat transferred while ``rst_n`` is already low but before the reset has
-reached the unit is discarded by the reset. After a reset the sources
+``in_ready``, ``hist_ready`` and ``out_valid`` are low after edge 2.
+``in_ready`` and ``hist_ready`` are high in the first cycle after the
+unit's reset ends, and a beat offered in that cycle is accepted. Beats
+transferred at edges 1 and 2 are discarded, also when ``rst_n`` is sampled
+high again at edge 2. After a reset the sources
 restart with a tile-start packet and the history rows from row 0.
 
 Clock
