@@ -65,7 +65,7 @@ survivor-probe:
 # each into its own log under build/test, which is printed whole when the
 # step ends. A failed step stops only the steps that need its output, and
 # the table at the end fails unless every step passed.
-TEST_STEPS = model function reset flow-synth flow-place flow-report flow-check flow-early flow-check-bad
+TEST_STEPS = model function reset flow-synth flow-place flow-report flow-check flow-early flow-check-bad flow-shift
 TEST_LOGS = build/test
 TEST_STEP = scripts/test_step.sh $(TEST_LOGS)
 TEST_MAKE = $(MAKE) --no-print-directory -j1
@@ -88,7 +88,7 @@ test-function:
 test-reset:
 	$(TEST_STEP) reset $(TEST_MAKE) check-reset
 
-# the flow through global placement, then four steps that read its database
+# the flow through global placement, then five steps that read its database
 test-flow-synth:
 	$(TEST_STEP) flow-synth $(TEST_MAKE) -f flow/flow.mk flow-synth
 
@@ -97,6 +97,11 @@ test-flow-place: test-flow-synth
 
 test-flow-report test-flow-check test-flow-early test-flow-check-bad: test-flow-%: test-flow-place
 	$(TEST_STEP) flow-$* $(TEST_MAKE) -f flow/flow.mk flow-$*
+
+# the shift-mode constraints on the placed database, and on a bad copy
+test-flow-shift: test-flow-place
+	$(TEST_STEP) flow-shift $(TEST_MAKE) -f scripts/checks.mk check-shift check-shift-bad \
+		CHECKS_RESULTS=$(FLOW_RESULTS) CHECKS_OUT=$(NSR_ROOT)/build/test/checks
 
 clean:
 	rm -rf build/*

@@ -6,8 +6,25 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan shift on, so every flip-flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan shift on at the scan flip-flops' SE pins, so every flip-flop
+# takes SI, and at the scan-out gates' scan_en inputs, so every chain
+# reaches its scan_out. Not at the scan_en port: it also drives the clock
+# gates' SE, and a constant there disables the gates' CLK to GCLK arcs, so
+# that no clock would leave any gate. A gate's SE at 1 in shift opens it,
+# which the clock arcs time as they stand.
+set shift_pins {}
+foreach register [all_registers -edge_triggered] {
+  set se [get_pins -quiet [get_full_name $register]/SE]
+  if {[llength $se]} {
+    lappend shift_pins $se
+  }
+}
+foreach gate [get_cells -quiet scan_out_gate_*] {
+  lappend shift_pins [get_pins [get_full_name $gate]/B]
+}
+# Shift held on at those pins only: the SE of every scan flip-flop and the
+# scan_en input of every scan-out gate
+set_case_analysis 1 $shift_pins
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -26,11 +26,11 @@ CHECK_MAX_INSERTION_PS ?= 350
 
 .PHONY: checks checks-bad check-reset check-reset-bad check-netlist check-scan check-scan-bad check-scan-gate-bad \
 	check-figures check-slvt check-slvt-bad check-stall check-stall-bad check-clock-tree check-clock-tree-bad \
-	check-dropin check-dropin-bad
+	check-dropin check-dropin-bad check-shift check-shift-bad
 
-checks: check-reset check-scan check-figures check-dropin
+checks: check-reset check-scan check-shift check-figures check-dropin
 
-checks-bad: check-reset-bad check-scan-bad check-scan-gate-bad check-slvt-bad check-stall-bad check-clock-tree-bad \
+checks-bad: check-reset-bad check-scan-bad check-scan-gate-bad check-shift-bad check-slvt-bad check-stall-bad check-clock-tree-bad \
 	check-dropin-bad
 
 check-figures: check-slvt check-stall check-clock-tree
@@ -96,6 +96,25 @@ check-slvt-bad: check-netlist
 	cat $(CHECKS_OUT)/slvt_bad/check.txt
 	grep -q "FAIL SLVT share 100.0%" $(CHECKS_OUT)/slvt_bad/check.txt
 	@echo "check-slvt-bad: the check failed on the all-SLVT netlist, as it must"
+
+# Shift mode: clk reaches every flip-flop, and every scan_out port has a
+# timed setup and hold path
+CHECK_SHIFT_SDC ?= constraints/londrina_nsr_shift.sdc
+check-shift:
+	@test -n "$(CHECK_ODB)" || { echo "check-shift: FAIL no placed or routed database in $(CHECKS_RESULTS)"; exit 1; }
+	cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SHIFT_SDC) $(CHECKS_OPENROAD) scripts/check_shift.tcl
+
+# The shift check must fail on constraints that hold scan_en at its port,
+# where the clock gates' SE stops the clock at every gate
+check-shift-bad:
+	mkdir -p $(CHECKS_OUT)/shift_bad
+	if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-shift \
+		CHECK_SHIFT_SDC=tests/cases/shift_case_on_port.sdc > $(CHECKS_OUT)/shift_bad/check.txt 2>&1; then \
+		cat $(CHECKS_OUT)/shift_bad/check.txt; echo "check-shift-bad: the check passed scan_en held at its port"; exit 1; fi
+	grep "check_shift" $(CHECKS_OUT)/shift_bad/check.txt
+	grep -q "check_shift: FAIL clk reaches" $(CHECKS_OUT)/shift_bad/check.txt
+	grep -q "check_shift: scan_out.*FAIL no timed" $(CHECKS_OUT)/shift_bad/check.txt
+	@echo "check-shift-bad: the check failed on scan_en held at its port, as it must"
 
 # Worst setup slack of the out_ready register, func mode at SS
 check-stall:
