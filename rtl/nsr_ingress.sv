@@ -238,7 +238,7 @@ module nsr_ingress
           beat_index <= beat_index + 6'd1;
         end
         if (last_payload) begin
-          state <= ((state == PARSE_ROW) && fill_row) ? PARSE_FILL : PARSE_HEADER;
+          state <= parse_state_t'(((state == PARSE_ROW) && fill_row) ? PARSE_FILL : PARSE_HEADER);
         end
       end
 
