@@ -190,7 +190,7 @@ the placement of run 011. Its findings:
        centre, and the trunk, column and tap cells are SLVT. The target
        stays the specification's.
      - ``make check-clock-tree``: run 013 at the tree and at global
-       route, run 014 on the extracted layout
+       route, runs 014 and 015 on the extracted layout
    * - C2
      - The gate level cannot be sized equal: the two unit control gates
        drive 20 to 22 leaves over 130 to 154 um and take 52 to 83 ps to

@@ -8,15 +8,14 @@ display compositor on its south edge. Both input streams enter on the north
 edge, and the output stream leaves on the south edge. The short east and
 west edges have no pins, so you can abut the tiles.
 
-The figures in these notes come from run 014, the routed build of
-release 1.1 from ``make signoff`` at commit ``9d395cb``, and from ``make
-handoff`` on that build. The sign-off command passed on it. The project's
-own clock-tree check misses its skew and insertion targets, and the
-shift-mode SDC view misses the drop-in check's 1 ps by 1.43 ps, which
-``signoff/pending`` lists. Release 1.1 keeps release 1.0's outline, pins
-and pin order, and the drop-in check compares them with release 1.0's
-views. Its clock tree is new, so its mean clock arrival and its timing
-views differ from release 1.0's.
+The figures in these notes come from run 015, the routed build of
+release 1.1.1 at commit ``d4f291c`` (``runs/015_release_1_1_1.rst``), and
+from ``make handoff`` on that build. The sign-off command passed on it.
+The project's own clock-tree check misses its skew and insertion targets,
+which ``signoff/pending`` lists. Release 1.1.1 keeps release 1.0's
+outline, pins and pin order, and the drop-in check compares them with
+release 1.0's views. Its clock tree is the structure of release 1.1, so
+its mean clock arrival and its timing views differ from release 1.0's.
 
 Views
 -----
@@ -64,12 +63,13 @@ command; the views count them instead from the clock arrival at one named
 register (``-reference_pin``), the register whose early and late arrivals
 lie nearest those of the registers that the sign-off counts from at SS and
 at FF. The header of each view gives that register and the mean arrival at
-both corners. On run 014's functional view the register lies within
-0.22 ps of them, and the port slacks within 0.22 ps of the project's
-constraints (``make check-dropin``). In shift mode the timer clocks only
-the 187 registers that no gate drives, and the nearest of them lies
-2.43 ps away at SS, so time shift mode with the project's constraints
-(release 1.0's views were within 0.7 ps in both modes). The reference holds only for the build that
+both corners. In shift mode the constraints hold scan shift at the SE pin
+of every scan flip-flop and at the scan-out gates, not at the ``scan_en``
+port, so the clock passes every clock gate and both modes count from the
+mean over all 13,502 flip-flops. On run 015's views the register lies
+within 0.72 ps of the registers that sign-off counts from, and the port
+slacks of both views lie within 0.73 ps of the project's constraints at
+SS and FF (``make check-dropin``). The reference holds only for the build that
 wrote the view, since the clock tree moves it. At the chip level the
 timing models stand for the macro, and the budgets below give what your
 side must meet.
@@ -128,7 +128,7 @@ edge (y = 0), each at the same x and at least the same width. Do not run
 straps of your own on M9 over the macro. The static drop figures assume
 this: ``signoff`` feeds each strap at both ends and at nothing else (the
 sources in ``signoff/londrina_nsr.toml``). With every strap fed so, run
-011 dropped 1.99% (14.0 mV) on ``VDD`` and 1.97% (13.8 mV) on ``VSS``,
+015 dropped 2.05% (14.3 mV) on ``VDD`` and 2.27% (15.9 mV) on ``VSS``,
 against the specification's 3%. These figures are estimates, because the
 SRAMs' power is only what their typical Liberty views state. A strap that is fed at
 one end only, or not at all, raises the drop further. The chip's own drop
@@ -140,7 +140,7 @@ Clock
 The port budgets count from the mean clock arrival at the macro's
 registers, so your tree must deliver the edge to the ``clk`` pin early by
 that arrival. The neighbours' registers on the interface are then clocked
-at the same time as the macro's. Measured by ``make handoff`` on run 014
+at the same time as the macro's. Measured by ``make handoff`` on run 015
 (functional mode, extracted parasitics, an ideal edge at the pin, with the
 5% derates), with release 1.0's figures (run 011) for comparison:
 
@@ -152,20 +152,20 @@ at the same time as the macro's. Measured by ``make handoff`` on run 014
      - Port registers, around that mean (ps)
      - Release 1.0, mean arrival (ps)
    * - SS
-     - 289.5
-     - -27.0 to +17.8 (1,161 registers, mean 292.1)
+     - 299.0
+     - -18.0 to +9.4 (1,161 registers, mean 300.5)
      - 324.9
    * - FF
-     - 188.6
-     - -26.1 to +13.3 (1,161 registers, mean 191.3)
+     - 191.0
+     - -16.1 to +20.2 (1,161 registers, mean 196.2)
      - 198.7
 
-The tree of release 1.1 delivers the edge 35.4 ps sooner at SS and
-10.1 ps sooner at FF, so your tree must bring the edge to the ``clk``
-pin that much later than for release 1.0. These figures count from the
-pin. Your driver's delay and slew add to them: with the
+The tree of release 1.1.1 delivers the edge 25.9 ps sooner at SS and
+7.7 ps sooner at FF than release 1.0's, so your tree must bring the edge
+to the ``clk`` pin that much later than for release 1.0. These figures
+count from the pin. Your driver's delay and slew add to them: with the
 ``BUFx2_ASAP7_75t_R`` driver of the sign-off constraints, the mean
-arrival at SS was 297.6 ps in run 014's sign-off (379.1 ps in run
+arrival at SS was 307.0 ps in run 015's sign-off (379.1 ps in run
 011's). The ``clk`` pin drives one buffer beside it and has 1.4 fF of
 capacitance in the SS model, against 11.5 fF in release 1.0.
 
@@ -272,10 +272,10 @@ high. Keep ``scan_en`` low in operation. Each chain runs from its
 ``scan_in`` pin on the north edge to its ``scan_out`` pin on the south
 edge, through one slice of the strip. Every flip-flop is a scan
 flip-flop with only an inverted output, so some chains invert, as the
-table shows. The scan check of ``make checks`` traced the lengths and
-inversions on run 011's final netlist and shifted all eight chains in
-that build, and shifted them again on run 014's, whose chains have the
-same lengths.
+table shows. The scan check of ``make checks`` traced these lengths and
+inversions on run 015's final netlist, 13,502 flip-flops, and shifted all
+eight chains in that build. Each build stitches its chains by location, so
+the lengths and inversions hold for that build only.
 
 .. list-table::
    :header-rows: 1
@@ -296,25 +296,25 @@ same lengths.
      - 166.668
      - no
    * - 2
-     - 1,687
+     - 1,688
      - 193.308
      - 193.068
-     - yes
+     - no
    * - 3
      - 1,688
      - 222.348
      - 222.348
      - no
    * - 4
-     - 1,688
-     - 261.468
-     - 261.468
-     - no
-   * - 5
      - 1,687
-     - 293.868
-     - 293.868
+     - 261.468
+     - 261.468
      - yes
+   * - 5
+     - 1,688
+     - 293.868
+     - 293.868
+     - no
    * - 6
      - 1,688
      - 317.292

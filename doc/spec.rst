@@ -626,10 +626,11 @@ A gate drives from 4 to 270 registers: 108 gates drive 16, 70 drive 80
 to 148, and the three largest drive 172 to 270. The registers of 21
 gates spread over more than 60 um, and those of ``u_resolve`` and
 ``u_conv_array``'s control gates over 159 and 138 um. Each SRAM gate drives
-one clock pin of 25 fF. The 187 ungated registers are control state of
-the ingress (61), the feature assembly (48), the history fill (44), the
-warp (20) and the egress (9), the units' reset registers and the reset
-pin's register.
+one clock pin of 25 fF. The present RTL has 188 ungated registers, one
+more than run 011's placement, since the ingress's parser state has a
+third bit. They are control state of the ingress (62), the feature
+assembly (48), the history fill (44), the warp (20) and the egress (9),
+the units' reset registers and the reset pin's register.
 
 Structure
 ^^^^^^^^^
@@ -722,8 +723,8 @@ The targets are an insertion delay of at most 350 ps and a skew of at most
 own clock-tree check holds the layout to. At global route on run 011's
 placement the structure gave 40.0 ps of skew and 352.6 ps of insertion
 (run 013), against 185.9 ps and 505.1 ps for release 1.0's tree by the
-same check. Routed and extracted, it gives 92.2 ps and 384.2 ps (run
-014), against 184.5 ps and 484.5 ps for release 1.0's tree, so it misses
+same check. Routed and extracted, it gives 55.9 ps and 361.4 ps (run
+015), against 184.5 ps and 484.5 ps for release 1.0's tree, so it misses
 both targets. ``make signoff`` builds it by default
 (``NSR_CLOCK_STRUCTURE`` in ``flow/backend.mk``); 0 builds release 1.0's
 tree.
@@ -733,8 +734,9 @@ the columns, and some unit interfaces cross those boundaries
 (``u_resolve`` into ``u_egress`` at the centre, the conv array's lanes
 into ``u_resolve`` across columns). Registers on both sides of such a
 boundary share less of their clock path than on release 1.0's tree, so
-hold repair after the tree meets 19% more endpoints under its margin and
-the layout has 41% more hold buffers (run 014, Hold buffers).
+hold repair after the tree meets 19% more endpoints under its margin
+(run 014, Hold buffers), and the layout has 25% more hold buffers than
+release 1.0's (run 015).
 
 Stall and enables
 ^^^^^^^^^^^^^^^^^
@@ -981,7 +983,10 @@ the freeze came from the sign-off command's rtl check on run 005's
 netlist: each unit keeps its own reset register (synthesis had merged
 them), and no register stores a bit that is always constant (synthesis
 had removed them, so the proof found no partner). The synthesis of the
-frozen RTL fixes the outline of the floorplan section. After the freeze,
+frozen RTL fixes the outline of the floorplan section. Since the freeze,
+``rtl/nsr_ingress.sv`` sends the columns that a sample row shorter than 33
+beats does not carry, for the failing ``edges`` run; the outline stands.
+After the freeze,
 a change to the RTL needs a reason from a report, a review finding or a
 failing test, named in its commit message and, for a review finding, in
 ``doc/design_review.rst``.

@@ -90,19 +90,22 @@ kind and length.
 Surviving mutants
 -----------------
 
-The mutants check of ``make function`` leaves six survivors, in run 008
-and again with this plan's testbench: 9, 14, 102, 103, 107 and 111. None
-of them has a test, because no sequence at the ports tells it from the
-design. For five of them the reasons below follow from the RTL alone. For
-111 the reason rests on a measured timing margin.
+The mutants check of ``make function`` draws 30 mutants and 20 control
+mutants from the present RTL and leaves five survivors: 9, 14, 102, 103
+and 108 (28 of 30 and 17 of 20 caught, one control mutant proved
+equivalent and one set aside; the same draw in ``make function`` and in
+run 015's sign-off). None of them has a test, because no sequence at the
+ports tells it from the design. The reasons below follow from the RTL
+alone.
 
 ``make survivor-probe`` builds ``tests/survivor_probe_tb.sv``, which wraps
 the testbench and reads signals inside the design, runs every bench run
 through it and prints the internal figures quoted below. In all eleven
-runs each of its counters named below is 0, bank 0 sees two reads and no
-write during a reset (both in ``reset_mid``), resolve finishes a segment
-at most 147 unstalled cycles after it takes it, and the array delivers
-results at least 328 cycles apart.
+runs each of its counters named below is 0, and bank 0 sees two reads
+and no write during a reset (both in ``reset_mid``). It also prints
+resolve's longest segment, 147 unstalled cycles from taking it, the
+array's shortest gap between results, 328 cycles, and the cycles in which
+results wait for resolve, none.
 
 Mutant 9, ``rtl/nsr_clock_gate.sv`` line 10
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,11 +135,11 @@ a new tile, the fill writes all 18 words of every row, and flow control
 rules 1 and 2 let a warp read only rows written since the tile start. The
 stale word is therefore rewritten before any read.
 
-Mutants 102 and 107, ``rtl/nsr_resolve.sv`` line 376
+Mutants 102 and 108, ``rtl/nsr_resolve.sv`` line 376
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both invert the ``FETCH_SETUP`` match, 102 in the logic of
-``slot17_q[0]`` and 107 in that of ``tap_row_q``.
+``slot17_q[0]`` and 108 in that of ``tap_row_q``.
 
 In 102, ``slot17_q[0]`` follows ``slot17[0]`` in every state but
 ``FETCH_SETUP`` and holds there. It is read at one place, line 429, when a
@@ -147,7 +150,7 @@ that ends a pixel and at a tile start, which the ingress applies only when
 the pipeline has drained and resolve is idle. The design and the mutant
 therefore read the same slot (``slot_changed`` 0).
 
-In 107, ``tap_row_q`` is cleared in ``FETCH_IDLE`` and ``FETCH_MOTION``
+In 108, ``tap_row_q`` is cleared in ``FETCH_IDLE`` and ``FETCH_MOTION``
 and held in ``FETCH_SETUP``, instead of cleared in ``FETCH_SETUP`` and
 held elsewhere. ``FETCH_SETUP`` is entered from ``FETCH_IDLE`` or from the
 push that ends a pixel, which always follows ``FETCH_MOTION``, so
@@ -170,19 +173,3 @@ so at most two taps of the next pixel precede it. The filter is held until
 bring the next ``acc_done_q`` to ``T + 10`` at the earliest, when
 ``hn_valid_q`` blocks the take in both. The stall holds all of these
 registers alike (``done_while_busy`` 0).
-
-Mutant 111, ``rtl/nsr_resolve.sv`` line 423
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``seg_end`` is stuck at 1 where it sets ``win_seg_end_q`` (line 434), so
-``loaded_q`` clears and ``l2_ready`` rises after the first pixel of each
-segment instead of the last. That matters only if the array offers the
-next results while resolve still holds pixels of a segment. The array
-needs 328 unstalled cycles for a segment (``LAST_CYCLE`` + 1), and
-resolve finishes one at most 147 cycles after taking it, so the results
-always find ``l2_ready`` high in the design and ``hold`` never acts
-(``offered_busy`` and ``hold`` 0). Resolve's time depends little on the
-traffic, since in the line buffer it yields only to the array's window
-loads, 24 cycles of each bank a segment at 12 lanes, and in the warp to
-nothing. It is 147 cycles in every run. This argument rests on those
-measured figures, and no proof was made.

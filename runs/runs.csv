@@ -36,3 +36,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014a,6_final_signoff,5.4,0.0,,0,0,
 014b,6_final_signoff,5.4,0.0,-2.0,0,0,9990
 014,6_final_signoff,5.4,0.0,3.0,0,0,9990
+015,6_final_signoff,29.4,0.0,3.0,0,0,9942

@@ -2,8 +2,9 @@
 #
 # Reads a placed or routed database with the kit's SS Liberty and a
 # shift-mode SDC (CHECK_SDC), and fails unless clk reaches the clock pin of
-# every edge-triggered register and every scan_out port has a timed setup
-# and hold path from a register. Sign-off times setup and hold only where a
+# every edge-triggered register, the SRAMs among them, and every scan_out
+# port has a timed setup and hold path from a register. The slacks that it
+# prints are on placement parasitics, and it judges none of them. Sign-off times setup and hold only where a
 # clock arrives, so a constraint that stops the clock at the clock gates
 # leaves the gated registers and the chains that end on them untimed.
 
@@ -18,12 +19,8 @@ foreach file [list $odb $sdc] {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*]] {
-  read_liberty $lib
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-  read_liberty $platform/lib/NLDM/$sram.lib
-}
+source $::env(NSR_ROOT)/flow/corner_liberty.tcl
+nsr_read_corner_liberty SS
 read_db $odb
 set ::clock_tree_built [regexp {^[4-6]_} [file tail $odb]]
 read_sdc $sdc
@@ -90,10 +87,10 @@ if {$total == 0} {
 }
 set reached [expr {$total - [llength $missing]}]
 if {![llength $missing]} {
-  puts "check_shift: PASS clk reaches $reached of $total flip-flops"
+  puts "check_shift: PASS clk reaches $reached of $total registers (flip-flops and SRAMs)"
 } else {
   set failed 1
-  puts "check_shift: FAIL clk reaches $reached of $total flip-flops; [llength $missing] have no clock,\
+  puts "check_shift: FAIL clk reaches $reached of $total registers (flip-flops and SRAMs); [llength $missing] have no clock,\
     among them [join [lrange [lsort $missing] 0 4] {, }]"
 }
 

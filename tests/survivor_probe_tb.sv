@@ -41,7 +41,7 @@ module survivor_probe_tb;
         last_results <= unstalled;
       end
 
-      // mutant 111: results offered while resolve holds a segment
+      // results offered while resolve holds a segment
       if (bench.dut.u_resolve.l2_valid && !bench.dut.u_resolve.l2_ready) begin
         offered_busy <= offered_busy + 1;
       end
