@@ -54,7 +54,10 @@ checks passed, and ``signoff run --release`` on the same build SIGNOFF
 PASS with 29. Setup ends at +29.4 ps at SS and hold at +3.0 ps at FF, in
 both modes; the static drop at 2.27% and the port skew at 20.2 ps. The
 run took 1 h 9 min: 48 min to GDS, 16.6 min of it in the detailed route,
-which peaked at 18.4 GiB.
+which peaked at 18.4 GiB. A clean ``make signoff`` with the same
+arguments from a clean clone of ``4854f20``, which records run 015, gave
+the same databases at every stage (by checksum), the same sign-off figures
+and the same own-check results, in 1 h 6 min.
 
 The project's own checks on that build: reset, scan (eight chains of
 1,687 and 1,688), shift, SLVT share (10.9%), stall register (+70.3 ps)

@@ -286,12 +286,28 @@ the layout ran on the other cores: ``44f77df`` failed ``make test`` in
 12:06 on the reset step alone (Icarus refused the conditional without a
 cast); ``d4f291c`` passed in 12:26, the new ``flow-shift`` step in 0:37.
 
+Rebuild in one make signoff
+---------------------------
+
+A clean clone of ``4854f20``, the commit that records this run, ran::
+
+    make signoff FLOW_CPUS=0-11 FLOW_THREADS=12 JOBS=12 SIGNOFF_FLAGS=--record
+
+It took 1 h 6 min 24 s (peak resident 18.4 GiB). The ORFS stage summary
+gives the same ``.odb`` checksum as run 015 at every stage from
+``1_synth`` to ``6_1_fill``; the sign-off gave SIGNOFF PASS with 28 passed,
+the same 90 figures in ``report.json`` but the simulation's own time, and
+a ``runs/signoff.csv`` equal to the committed one; the own checks printed
+the same results, with the clock tree failing at 55.9 and 361.4 ps. So the
+layout of run 015 is the one that one ``make signoff`` of the release
+commit builds.
+
 Not checked, or open
 --------------------
 
 - The clock tree misses its own targets (``signoff/pending``).
 - Run 015's tree was not traced level by level.
-- The flow to GDS and the later steps ran from two commits, as described
-  above, not as one ``make signoff``.
+- Run 015 itself ran from two commits, as described above; the rebuild
+  in one ``make signoff`` gave the same layout and figures.
 - ``make check-shift`` prints the scan-out slacks on placement parasitics;
   it judges only that they exist. The sign-off times them extracted.

@@ -52,7 +52,7 @@ times closes the output. The test fails if any step fails or does not run.
 `.ci/run` sets `JOBS`, `FLOW_THREADS` and `FLOW_CPUS` from the CPUs that
 the job is given, unless they are set already.
 
-On three CPUs a clean clone took 16 min 57 s (commit `105feaa`). On two
+On three CPUs a clean clone took 11 min 58 s (commit `4854f20`, while a layout run used the other twelve cores). On two
 CPUs it took 18 min 12 s (commit `92752c4`) and
 14 min 59 s (commit `902a33f`), against 19 min 54 s and 22 min 16 s with
 the steps one after the other (commit `a25b62f`). On one CPU it took
@@ -122,7 +122,11 @@ and the routed ECO, then runs the whole `signoff run` (both modes at SS, TT
 and FF), the hand-off views and `make checks`: the steps of `make signoff
 FLOW_CPUS=0-11 FLOW_THREADS=12 JOBS=12 SIGNOFF_FLAGS=--record`, from a
 clean build folder, with the flow to GDS from commit `6ef9d7c` and the rest
-from `d4f291c`, whose RTL synthesizes to the same netlist. The sign-off
+from `d4f291c`, whose RTL synthesizes to the same netlist. A clean `make
+signoff` of the same command line from a clean clone of `4854f20`, the
+commit that records run 015, repeated it: every database from synthesis to
+the final report had the same checksum, and the sign-off's figures and the
+own checks' results were the same; it took 1 h 6 min. The sign-off
 command gave **SIGNOFF PASS** (28 checks passed, six not applicable), and
 `signoff run --release` on the same build also gave SIGNOFF PASS (29
 passed, the record check among them). Of the project's own checks only
