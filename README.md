@@ -147,7 +147,7 @@ is named.
 | Clock tree | insertion at most 350 ps, skew at most 50 ps (own targets) | skew 55.9 ps, insertion 361.4 ps, extracted (`make check-clock-tree`); release 1.0 gave 184.5 and 484.5 ps | missed |
 | Stall register setup slack | reported | +70.3 ps, extracted (`make check-stall`) | recorded |
 | Throughput | `row_cycles * LANES / 66` at most 334.56 | 1757.5 x 12 / 66 = 319.5 (bench `workload`) | met |
-| Bench against the model | bit-exact | 14 of 14 bench items on the RTL, sample rows of 1 to 32 beats among them; the synthesized and final netlists from three random starts and all ones (gatesim 22 of 22) | met |
+| Bench against the model | bit-exact | 14 of 14 bench items on the RTL, sample rows of 1, 17, 25 and 32 beats among them; the synthesized and final netlists from three random starts and all ones (gatesim 22 of 22) | met |
 | Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors argued in `doc/test_plan.rst`) | met |
 | RTL against the netlist | proved (`signoff` rtl) | 7 of 7 | met |
